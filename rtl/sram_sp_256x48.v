@@ -1,0 +1,33 @@
+// Single-port 256x48 SRAM with a bit-mask write.
+module sram_sp_256x48 (
+  input clk,
+  input enable,
+  input write,
+  input [7:0] address,
+  input [47:0] write_data,
+  input [47:0] write_mask,
+  output [47:0] read_data
+);
+
+  // Read enable is off during a write, so the output keeps the last read word.
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(enable),
+    .A_WEN(write),
+    .A_REN(~write),
+    .A_ADDR(address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(read_data),
+    .A_BM(write_mask),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN({48{1'b0}}),
+    .A_BIST_BM({48{1'b0}})
+  );
+
+endmodule
