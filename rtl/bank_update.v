@@ -52,9 +52,7 @@ module bank_update #(
   reg [35:0] write_data;          // also the forwarding source
   reg accumulator_mask;
   reg floor_mask;
-  /* verilator lint_off UNUSEDSIGNAL */
   wire [63:0] memory_word;        // bits 63:52 always zero
-  /* verilator lint_on UNUSEDSIGNAL */
   reg [51:0] stored_word;
 
   // The noise floor rides on the low bits of the write data register, so

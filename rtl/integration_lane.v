@@ -50,9 +50,7 @@ module integration_lane (
 
   // PRODUCT HALVES
   reg product_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
   reg [33:0] product_low;
-  /* verilator lint_on UNUSEDSIGNAL */
   reg [33:0] product_high;
 
   always @(posedge clk or negedge rst_n) begin

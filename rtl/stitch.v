@@ -7,9 +7,7 @@ module stitch (
   input bin_valid,
   input [31:0] bin_power,
   input [7:0] bin_index,
-  /* verilator lint_off UNUSEDSIGNAL */
   input [9:0] bin_tag,            // frame number and segment unused
-  /* verilator lint_on UNUSEDSIGNAL */
   input [45:0] param_set0,
   input [45:0] param_set1,
   input [255:0] taper_table,
@@ -71,9 +69,7 @@ module stitch (
   reg range_set;
   reg [7:0] range_offset;         // bin minus FIRST
   reg [7:0] range_upper;          // LAST minus bin
-  /* verilator lint_off UNUSEDSIGNAL */
   reg [31:0] gain_low;
-  /* verilator lint_on UNUSEDSIGNAL */
   reg [31:0] gain_high;
 
   always @(posedge clk or negedge rst_n) begin
@@ -130,9 +126,7 @@ module stitch (
   reg lookup_valid;
   reg lookup_set;
   reg [9:0] lookup_point;
-  /* verilator lint_off UNUSEDSIGNAL */
   reg [33:0] taper_low;
-  /* verilator lint_on UNUSEDSIGNAL */
   reg [33:0] taper_high;
 
   always @(posedge clk or negedge rst_n) begin
