@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# REPAIR
+# The first repair also gives scan_en and the reset their buffer trees.
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -digits 3
+puts "report: placement WNS [format %.3f [sta::worst_slack -max]] ns TNS [format %.3f [sta::total_negative_slack -max]] ns"
+
+save_stage

@@ -1,0 +1,55 @@
+# CLOCKS
+create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.21 [get_clocks {clk scan_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk scan_clk}]
+# Both clocks reach the same tree through the root mux, which passes only one of them at a time.
+set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks scan_clk]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {res_* swp_overrun scan_out*}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set shift [at_mean_arrival scan_clk]
+
+# WEST INTERFACE
+set west [get_ports {ddc_valid ddc_type* ddc_data*}]
+set_input_delay {*}$core -max 2.9 $west
+set_input_delay {*}$core -min 0.1 $west
+
+# EAST INTERFACE
+set east [get_ports {res_valid res_type* res_data*}]
+set_output_delay {*}$core -max 3.2 $east
+set_output_delay {*}$core -min 0.0 $east
+
+# SOUTH INTERFACE
+set south_in [get_ports {swp_trigger swp_gate}]
+set_input_delay {*}$core -max 3.6 $south_in
+set_input_delay {*}$core -min 0.1 $south_in
+set_output_delay {*}$core -max 3.6 [get_ports swp_overrun]
+set_output_delay {*}$core -min 0.0 [get_ports swp_overrun]
+
+# NORTH INTERFACE
+# scan_mode and scan_en are left free here and timed against scan_clk, so placement and repair also serve the shift paths.
+set north_in [get_ports {scan_in* scan_en scan_mode}]
+set_input_delay {*}$shift -max 10.0 $north_in
+set_input_delay {*}$shift -min 0.1 $north_in
+set_output_delay {*}$shift -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$shift -min 0.0 [get_ports scan_out*]
+
+# RESET
+# rst_n is asynchronous. Its launch is counted from clk so that every input has a delay, and the maximum delay below binds it.
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+# Only the release of rst_n matters to the synchronizer, so a maximum delay bounds it in place of a budget.
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+# The bound on rst_n carries no hold check, since its assertion is asynchronous and its release is synchronized.
+set_false_path -hold -from [get_ports rst_n]
