@@ -47,7 +47,7 @@ Ports
      - ``res_type``
      - out
      - 3
-     - result type (table below)
+     - result type (table below), zero while ``res_valid`` is low
    * - east
      - ``res_data``
      - out
@@ -128,8 +128,9 @@ West words
      - ignored; ends the sweep in progress
 
 West words arrive at most every second cycle. A word whose edge follows the previous word's edge by
-one cycle is dropped and sets ``swp_overrun``; the spacing is counted from the previous word that was
-presented, whether or not that one was accepted.
+one cycle is dropped and sets ``swp_overrun``. The spacing is counted from the previous word that was
+presented, whether or not that one was accepted, and this rule is applied before every other rule
+below (a sweep marker dropped for spacing ends no discard).
 
 Sweeps and segments
 -------------------
@@ -159,11 +160,16 @@ at the sample's edge, and only after the sweep's first segment marker. Other sam
 without an error. The sweep marker ends the sweep. The block then drains, reads out, and returns to
 idle.
 
-A segment marker or sweep marker in idle is ignored. A rising edge of ``swp_trigger`` outside idle is
-refused and sets ``swp_overrun``. If the block is in drain or readout at that time, it also discards
-every west word, configuration included, until and including the next sweep marker, and a further
-trigger during the discard is refused in the same way. The discard ends at that sweep marker even if
-the block is still draining or reading out.
+A rising edge of ``swp_trigger`` is an edge at which it is high after being low at the edge before.
+It acts before a west word at the same edge, so in idle that word already belongs to the new sweep.
+Segment and sweep markers in idle, drain or readout are ignored without an error. A sweep with no
+segment marker takes no sample but still drains and reads out.
+
+A rising edge of ``swp_trigger`` outside idle is refused and sets ``swp_overrun``. If the block is in
+drain or readout at that time, it also discards every west word, configuration included, until and
+including the next sweep marker, and a further trigger during the discard is refused in the same way,
+in any state. The discard ends at that sweep marker even if the block is still draining or reading
+out, and that sweep marker is not counted as a sweep.
 
 Frames
 ~~~~~~
@@ -178,9 +184,13 @@ of 256 tokens from count 0 to 255 is a frame. The count is the token's branch.
 - A frame's segment index is the one in force when its last token is taken.
 - The sweep marker closes an open frame with pad tokens. That padded frame is a warm-up frame. The
   block then makes exactly 512 flush tokens, so that every counter is again at 0 when the next sweep
-  starts. The two frames of flush tokens are flush frames.
-- A segment that completes fewer than four frames between its marker and the next marker (or the
-  sweep marker) sets ``swp_overrun``.
+  starts. The two frames of flush tokens are flush frames. The first pad or flush token is taken
+  3 cycles after the sweep marker's edge and the others follow every two cycles. The readout starts
+  64 cycles after the last flush token.
+- A segment with fewer than four full frames, counting only frames whose first token is taken
+  after its marker, sets ``swp_overrun`` at the next marker or at the sweep marker. Such a segment
+  has no stitched frame. If it also holds fewer than two full frames, the last stitched frames of the
+  segment before it may be scaled with the parameters of the segment after it.
 
 Warm-up frames leave on the east port with the warm-up flag and are never stitched. Flush frames
 never leave and are never stitched. Every other frame is stitched.
@@ -259,7 +269,7 @@ Readout
 ~~~~~~~
 
 After the drain, the trace is read in *N* passes, where *N* = max(1, ceil(CHANNELS / LANES)) and
-LANES is the number of integration lanes (4 in this design). For every point the corrected value is
+LANES is the number of integration lanes (2 in this design). For every point the corrected value is
 v[*p*] = max(acc[*p*] - NF[*p*]·4096, 0), with NF the noise floor of the point.
 
 - Channel *c* (0 ≤ *c* < CHANNELS) is integrated in pass *c* div LANES. Its width is *W* = 32 << CH_SHIFT
@@ -323,7 +333,9 @@ Read-back words
 ~~~~~~~~~~~~~~~
 
 A read-back request (space 8) gives one read-back word with the register's value at the time of the
-request. If a bin-power word leaves in the same cycle, the read-back word follows one cycle later.
+request. The word leaves the east pins 4 cycles after the request's edge, or 5 if a bin-power word
+leaves in that cycle. Registers read back only their field bits, the other bits as 0. CHANNELS reads
+back as written, and the limit of 12 applies only where it is used.
 
 Configuration
 -------------
@@ -442,9 +454,16 @@ hold their reset value after every reset. Spaces not listed are ignored.
      - idle, sweep
      - [15:12] space, [11:0] address of the register to read
 
-Segment entries are 16 (*s* from 0 to 15). Addresses inside a space that name no register are
-ignored on write and read back as 0, as do spaces 6 to 8. A write that arrives outside the states
-where its register is accepted is dropped and sets ``swp_overrun``.
+Segment entries are 16 (*s* from 0 to 15). Acceptance goes by space. Spaces 2 to 5 and 7, and every
+address of space 0 except CLEAR, are accepted in idle only, and a write to them in another state is
+dropped and sets ``swp_overrun``, whether or not its address names a register. Spaces 1 and 6 are
+accepted in every state. Space 8 is accepted in idle and sweep only, and is otherwise dropped with
+``swp_overrun``. Spaces 9 to 15 are ignored in every state. An accepted write to an address that
+names no register is ignored (space 6 from 1,024 up, space 7 from 1,024 up). Read-back of such an
+address, and of spaces 6 to 15, gives the value 0.
+
+``swp_overrun`` rises 2 cycles after the edge of the word or trigger that sets it. An event that sets
+it at the same edge as a CLEAR write wins, and the flag stays set.
 
 Order and conflicts
 -------------------
@@ -468,6 +487,11 @@ Order and conflicts
      - applies from the next marker that selects the entry
    * - coefficient write in a segment
      - applies to every sample after the write; earlier samples in the history keep their values
+   * - coefficient write in drain
+     - applies to the pad and flush tokens taken after it lands, so the padded frame's bin powers
+       depend on the cycle of the write; the next sweep is not affected
+   * - trigger and west word at one edge
+     - the trigger acts first
    * - noise floor, taper, channel, RRC, mask or control write outside idle
      - dropped, ``swp_overrun`` set
    * - read-back request in drain or readout
@@ -495,8 +519,9 @@ Reset
 *R* be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. The block is then in init
 for a fixed time in which it writes every memory: filter history and trace accumulators to 0, noise
 floors to 0, coefficients to their reset values, FFT delay lines and the bin reorder memory to 0.
-West words and triggers at edges before *R* + 264 are ignored. A word or trigger at edge *R* + 264 or
-later is accepted, and the block is in idle. Configuration registers return to their reset values,
+West words and triggers at edges before *R* + 264 are ignored entirely. They count for no spacing
+rule and set no error. A word at edge *R* + 264 or later is accepted, and the block is in idle. A
+trigger at edge *R* + 264 needs ``swp_trigger`` low at *R* + 263. Configuration registers return to their reset values,
 the sweep count and frame number to 0, and the token count to 0.
 
 In scan shift mode (``scan_mode`` high) ``rst_n`` drives the registers' resets directly, without the

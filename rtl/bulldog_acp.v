@@ -1,6 +1,6 @@
 // ACLR and spectrum-emission-mask engine, top level.
 module bulldog_acp #(
-  parameter LANES = 4
+  parameter LANES = 2
 ) (
   input clk,
   input scan_clk,

@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work by reviewers with no part in it,
+who worked concrete cases through it and reported only faults they could show. A second reading of
+the plan added cases D1 to D4. Each finding below is fixed in the plan or the specification, and
+each names the bench run (``+test=NAME``) or flow run that covers it. The bench runs are listed in
+design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A strong carrier in one segment is still in the filter history under the three older taps when
+       the next segment, tuned to its adjacent channel, starts. The adjacent channel reads about
+       -8 dBc. After reset the history is unknown.
+     - blocks sign-off
+     - The mixed frame and the three frames after a segment marker are warm-up frames. They leave
+       flagged and are never stitched. Reset clears the history.
+     - ``segments`` (carrier then adjacent channel, channel power against the model)
+   * - R2
+     - A one-bit sweep parity leaves about half of the unknown bank words after reset looking
+       current, and a point skipped in one sweep carries its sum into the next.
+     - blocks sign-off
+     - No parity. The init pass after reset clears every bank, and the last readout pass writes each
+       point back to zero.
+     - ``random_mix`` (partial sweep, then a full one); gate-level runs from random and all-ones
+       starts
+   * - R3
+     - The sweep's last frame stays in the FFT and in the in-place reorder memory when the clock
+       gates close at the last sample, so the readout misses it.
+     - blocks sign-off
+     - Flush tokens after the last frame, clock gates open while work is pending, readout after the
+       stitch's last write.
+     - ``segments`` and ``workload`` (top segment of the sweep in the trace)
+   * - R4
+     - A flush after every segment blocks the FFT for about 512 cycles while the next segment's
+       samples arrive, and about 247 samples are lost.
+     - blocks exit criterion 3
+     - No flush between segments. The next segment's samples push the last frame out, and each frame
+       carries its segment and parameter set.
+     - ``workload`` and ``segments`` (back-to-back segments with configuration words between them)
+   * - R5
+     - With the FFT advanced only by tokens, bin 0 waits for later samples, up to 134 cycles after a
+       gate gap.
+     - blocks exit criterion 3
+     - Every pipeline and multiplier register runs every cycle with a valid bit. Only delay lines and
+       counters advance on tokens.
+     - ``spacing3``, ``spacing4_gap``, ``random_mix`` (latency of every frame)
+   * - R6
+     - Coefficient writes between segments arrive while the filter's clock gate is closed.
+     - blocks the bench
+     - Each gate is open while its unit has work, coefficient writes included.
+     - ``segments`` (coefficient load between segments, frames against the model)
+   * - R7
+     - A trigger during a two-pass readout would need 1.5 east words a cycle, and the new sweep
+       would write banks that pass 2 has not read.
+     - blocks the overrun test
+     - A trigger in drain or readout is refused, sets ``swp_overrun``, and west words are discarded
+       until the next sweep marker.
+     - ``overrun`` (triggers in the first and last cycle of a pass and one cycle after it)
+   * - R8
+     - Functional ports have live paths under ``scan_clk`` in shift mode, and ``scan_out`` under
+       ``clk`` in functional mode. Without a port delay there, the timing check is not clean.
+     - blocks sign-off
+     - Every port has a delay in every mode, and ``scan_out`` is gated by ``scan_mode``.
+     - early sign-off of both configurations in CI
+   * - R9
+     - Utilization counted with the macros gives 52.7% in revision B, where the requirements say
+       about 55%. The two readings differ by about 40% in die area.
+     - redesign later
+     - Utilization is standard-cell area over the core less the macros.
+     - the floorplan check in CI, placement of both revisions
+   * - R10
+     - At one sample every three cycles, bins reach the stitch three cycles apart, and a write and a
+       read meet on one single-port bank.
+     - redesign later
+     - A one-bin holding register releases bins to the stitch only in even cycles.
+     - ``spacing3``, ``random_mix``
+   * - D1
+     - A segment marker in mid-frame, normal in gated sweeps, either loses the open frame's last bins
+       or mixes two tunings in a stitched frame.
+     - blocks sign-off
+     - The frame counter runs across markers. The mixed frame is a warm-up frame, with three more
+       after it. The sweep marker pads an open frame.
+     - ``segments`` (a gate-limited segment of 1,180 samples)
+   * - D2
+     - A configuration write after a segment or sweep changes the gain of frames still in flight.
+     - blocks sign-off
+     - The segment marker copies its table entry into one of two parameter sets, and each frame
+       carries its set.
+     - ``segments`` (table rewritten after the sweep marker and between segments)
+   * - D3
+     - Noise-floor writes between sweeps meet drain and readout on the single-port trace banks.
+     - blocks sign-off
+     - Noise-floor writes are accepted only in idle. Elsewhere they are dropped and set
+       ``swp_overrun``.
+     - ``overrun`` (noise-floor write in a sweep); ``multipass``
+   * - D4
+     - After 255 FFT flush tokens the FFT is one token out of step with the filter in the next
+       sweep, and each sweep slips by one more.
+     - blocks exit criterion 3
+     - Exactly 512 flush tokens pass through the filter, the FFT and the reorder memory, so every
+       counter ends at zero.
+     - ``two_sweeps`` (latency and bins of the second sweep)

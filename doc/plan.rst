@@ -1,0 +1,200 @@
+Bulldog-ACP design plan
+=======================
+
+Bulldog-ACP is the ACLR and spectrum-emission-mask engine of a signal analyzer's digital IF ASIC,
+built in IHP SG13G2. It takes complex samples from the down-converter on the west edge, filters and
+transforms them 256 bins at a time, stitches bin powers from many tuned segments into a 1,024-point
+trace, and after each sweep reads the trace out with noise correction, channel powers and mask results
+on the east edge. One clock of 140 MHz runs everything at twice the highest sample rate, so every
+single-port memory gets one read and one write in each sample period.
+
+The block is flat. It is implemented twice from the same scan-inserted netlist, as revision A and
+revision B, which differ only in outline and macro placement. What is seen at the ports and
+registers is specified in doc/interface.rst. This document covers how the design meets it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - unit
+     - module
+     - work per token (one sample period, 2 or more cycles)
+   * - packet decoder
+     - ``pkt_decoder``
+     - registers the west pins, checks word spacing, finds trigger edges
+   * - segment sequencer
+     - ``seg_sequencer``
+     - sweep state, acceptance rules, tokens, warm-up and flush tagging, init pass, clock enables
+   * - configuration
+     - ``config_regs``
+     - segment table, two parameter sets, taper, channel, RRC and mask tables, read-back
+   * - polyphase filter
+     - ``pfb``
+     - one branch: 3 past samples and 4 taps read, 8 real products, history written
+   * - FFT
+     - ``fft``
+     - radix-2² single-path delay feedback, 8 butterfly stages, 3 twiddle multipliers
+   * - power detector
+     - ``power_detector``
+     - re² + im², 32 bits
+   * - bin reorder
+     - ``bin_reorder``
+     - one write and one read in place, natural and bit-reversed addressing by frame
+   * - stitch accumulator
+     - ``stitch``, 4 x ``bank_update``
+     - one bin: gain and taper, then add or max into its trace point
+   * - readout engine
+     - ``readout``, ``LANES`` x ``integration_lane``
+     - one point a cycle: noise floor, channel integration, mask peaks
+   * - east arbiter
+     - ``result_mux``
+     - at most one word a cycle
+
+The FFT emits bins in bit-reversed order. The bin reorder memory turns them into natural order for
+the stitch. The east bin-power stream is taken ahead of the reorder memory, in emission order, and
+every word carries its bin index. A natural-order stream at one bin every two cycles cannot release
+bin 1 until 127 sample periods after bin 0, which would add at least 254 cycles to a frame latency
+that the specification bounds at 40.
+
+Segments and sweeps
+-------------------
+
+Tokens are counted modulo 256 from reset, and a frame is 256 consecutive tokens. The count runs on
+across segment markers, so a marker in mid-frame, normal in gated sweeps, neither loses the open
+frame's bins nor restarts the FFT. The mixed frame and the three frames after the marker are warm-up
+frames, because the filter's three older taps still hold the previous segment's samples. A segment
+must therefore be at least four frames long. Each marker copies its table entry into one of two
+parameter sets, and each frame carries its set, so configuration sent after a segment changes no
+frame in flight. A set is reused only two markers later. The previous segment's last stitched frame
+leaves the stitch within two frames of tokens after the next marker, which a segment of at least
+two frames always allows.
+
+The sweep marker pads an open frame with zero tokens and is followed by exactly 512 flush tokens,
+one every two cycles. The first 256 push the last frame out of the FFT and the next 256 out of the
+reorder memory, and every token counter ends at zero, so the next sweep starts in step. The readout
+starts a fixed wait after the last flush token.
+
+Arithmetic
+----------
+
+Word widths follow the data. Samples are 16 bits. The filter's products are 32 bits and its sum is
+rounded back to 16. The FFT halves in every butterfly, so it stays at 16 bits and a full-scale tone
+comes out at full scale in its bin. Powers are 32 bits unsigned, the scaled bins and trace
+accumulators 36 bits, and channel sums 44 bits. Every narrowing saturates. The exact rules are in the
+interface specification's Processing section.
+
+Timing structure
+----------------
+
+SRAM read data arrives 5.15 to 5.40 ns after the clock at the slow corner (the kit's Liberty for the
+four memory shapes). With 0.21 ns of setup uncertainty and a 5% derate on the macro's delay, about
+7.142 - 0.21 - 1.05 x 5.4 - 0.1 = 1.16 ns remain for the wire and the capturing flop's setup. Every
+macro output is therefore registered by a flop next to its pins, with no logic in between, and the
+floorplan turns each macro's pin edge towards its logic.
+
+The stitch read-modify-write runs in two phases. A one-bin holding register releases bins only in
+even cycles, whatever the input spacing. A bin's point address is known before its power, so the
+bank read is issued two cycles ahead in an even cycle and the write goes in the following odd cycle.
+Reads and writes never meet on a bank port. A bin that lands on the point updated two cycles earlier
+takes the value from the write-data register instead of the stale read. The add-or-max, the
+forwarding mux and the write-back sit in ``bank_update``, next to each bank. The stitch control
+broadcasts the scaled bin, point address and mode to all four units through a register at each end,
+so the only long wire (about 1.6 mm) gets a full cycle, and the path from registered read data to the
+bank input is local at every bank.
+
+Multipliers are registered at input and output, with one pipeline stage inside where the slow corner
+needs it (the 32 x 16 and 36 x 16 products of the stitch and readout). The FFT's twiddle multipliers
+sit against their delay-line macros.
+
+Frame latency
+-------------
+
+From the frame's last sample at the west pins to bin 0 at the east pins, the budget is 40 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - stage
+     - cycles (budget)
+   * - input register and decoded word
+     - 2
+   * - sequencer, word to token
+     - 1
+   * - filter: memory read, products, adder tree, rounding
+     - 9
+   * - FFT: delay-line reads, butterflies, three twiddle multipliers
+     - 20
+   * - power detector
+     - 2
+   * - output register
+     - 1
+   * - total
+     - 35
+
+Only the delay lines and the counters advance on tokens. Every pipeline and multiplier register runs
+every cycle with a valid bit, so bin 0, which needs no later token, leaves at the same count at any
+input rate and after any gate gap.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` feeds one tree. ``scan_clk`` reaches the same tree through ``clock_mux`` at the root,
+selected by ``scan_mode``. In functional mode, case analysis sets ``scan_mode`` and ``scan_en`` to 0.
+In shift mode ``scan_mode`` is 1 and ``scan_en`` is timed as an input against ``scan_clk``. No path
+is timed between the two clocks, since they are never active together.
+
+Clock gates (``clock_gate``, around ``sg13g2_slgcp_1``, test enable from ``scan_en``) gate the filter,
+the FFT and the readout engine. The sequencer keeps each gate open while its unit has work: tokens or
+coefficient writes in flight with a tail that empties its pipeline, the init pass, and the readout
+pass.
+
+``rst_n`` is released through ``reset_sync`` (two flops). In shift mode the synchronized reset is
+bypassed by ``scan_mode``. Assertion clears every register at once, so the minimum reset length only
+has to cover the release. We state 4 cycles of ``clk`` so that a glitch shorter than a cycle is never
+taken as a reset by the environment. After release the synchronizer takes two cycles and the init
+pass 256 more, which clears the filter history, FFT delay lines, reorder memory and trace banks and
+loads the default coefficients. Words are accepted from edge *R* + 264, which leaves margin after the
+init pass for the decoder and sequencer registers.
+
+Retrace gap
+-----------
+
+The next sweep's trigger must wait for drain and readout. The drain is at most 255 pad tokens and
+512 flush tokens, one every two cycles, plus the fixed wait before the readout, so at most
+1,534 + the wait cycles after the sweep marker. Each readout pass takes at most 1,100 cycles, and
+*N* = max(1, ceil(channels / LANES)) passes run. The integration notes give the gap for each channel
+count.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - instance
+     - macro
+     - use
+   * - ``u_pfb/u_hist_i``, ``u_pfb/u_hist_q``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - three past samples of each branch, one 16-bit slot written per token by bit mask
+   * - ``u_pfb/u_coef``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - four 16-bit taps of each branch
+   * - ``u_fft/u_delay0``, ``u_fft/u_delay1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - delay lines of FFT stages 1 (128 words) and 2 (64 words)
+   * - ``u_reorder/u_mem``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - bin powers of one frame, in place
+   * - ``u_stitch/u_bank0`` to ``u_bank3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - trace points interleaved by the two low address bits; accumulator [35:0], noise floor
+       [51:36]
+
+SRAM wrappers tie off the BIST pins and tie ``A_DLY`` and ``B_DLY`` to 1. The delay lines of FFT
+stages 3 to 8 (63 words) are registers.

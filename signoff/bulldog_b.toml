@@ -1,0 +1,49 @@
+include = "signoff/bulldog_b.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/bulldog_acp.v"
+def = "build/flow/b/final.def"
+gds = "build/flow/b/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan; the RTL declares the scan ports and ties the chain ends low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift mode the synchronizer is bypassed and the reset pin drives the flops' resets directly; the tester holds it inactive while shifting"
+
+[power]
+mode = "func"
+workload = "test=workload"
