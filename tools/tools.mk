@@ -16,15 +16,18 @@ PINNED        := taskset -c $(PIN_CPUS)
 PDK_ROOT   ?= /opt/pdk
 FLOW_HOME  ?= /opt/orfs/flow
 KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_DIR   := $(KIT_REF)/sg13g2_stdcell
 SRAM_DIR   := $(KIT_REF)/sg13g2_sram
-TECH_LEF   := $(CELL_DIR)/lef/sg13g2_tech.lef
-CELL_LEF   := $(CELL_DIR)/lef/sg13g2_stdcell.lef
-CELL_LIB   := $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The sign-off checks read the flow platform's views, whose via rules differ from the kit's, so the
+# layout uses the same ones. Macros the platform lacks come from the kit.
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF   := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF   := $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LIB   := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACROS     := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
               RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-MACRO_LEF  := $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
-MACRO_LIB  := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+view        = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(SRAM_DIR)/$(1)/$(2))
+MACRO_LEF  := $(foreach m,$(MACROS),$(call view,lef,$(m).lef))
+MACRO_LIB  := $(foreach m,$(MACROS),$(call view,lib,$(m)_slow_1p08V_125C.lib))
 RC_SCRIPT  := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 SIGNOFF_DIR := /opt/signoff
 
