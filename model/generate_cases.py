@@ -4,7 +4,7 @@ import random
 import sys
 
 import top
-from sequencer import Event, retrace_cycles
+from sequencer import Event
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CYCLE_LIMIT = 60000
@@ -56,14 +56,15 @@ class Stimulus:
         self.events.append(Event(time, valid, kind, data, trigger, self.gate))
         return time
 
-    def word(self, kind, data, wait=2, not_before=None):
-        return self.emit(wait, 1, kind, data, not_before=not_before)
+    def word(self, kind, data, wait=2, not_before=None, trigger=0):
+        return self.emit(wait, 1, kind, data, trigger, not_before)
 
-    def config(self, space, address, value, wait=2, not_before=None):
-        return self.word(CONFIGURATION, (space << 28) | (address << 16) | (value & 0xFFFF), wait, not_before)
+    def config(self, space, address, value, wait=2, not_before=None, trigger=0):
+        return self.word(CONFIGURATION, (space << 28) | (address << 16) | (value & 0xFFFF), wait, not_before,
+                         trigger)
 
-    def read(self, space, address, wait=2, not_before=None):
-        return self.config(READ, 0, (space << 12) | address, wait, not_before)
+    def read(self, space, address, wait=2, not_before=None, trigger=0):
+        return self.config(READ, 0, (space << 12) | address, wait, not_before, trigger)
 
     def trigger(self, wait=8, not_before=None):
         return self.emit(wait, trigger=1, not_before=not_before)
@@ -72,15 +73,16 @@ class Stimulus:
         self.gate = level
         return self.emit(wait)
 
-    def segment(self, index, wait=2):
-        return self.word(SEGMENT_MARKER, index, wait)
+    def segment(self, index, wait=2, not_before=None, trigger=0):
+        return self.word(SEGMENT_MARKER, index, wait, not_before, trigger)
 
-    def end_sweep(self, wait=2):
-        self.marker_time = self.word(SWEEP_MARKER, 0, wait)
+    def end_sweep(self, wait=2, not_before=None, trigger=0):
+        self.marker_time = self.word(SWEEP_MARKER, 0, wait, not_before, trigger)
         return self.marker_time
 
-    def idle_after_sweep(self, channels):
-        return self.marker_time + retrace_cycles(channels)
+    def idle_after_sweep(self):
+        """First edge at which the model is sure that the last sweep's readout has ended."""
+        return top.run(self.events).idle_bound
 
     def samples(self, values, spacing=2):
         for value in values:
@@ -220,7 +222,7 @@ def case_random_mix():
 
     # Full sweep
     layout = ((0, 0, 0), (256, 1, 1), (384, 2, 0), (448, 0, 0), (704, 0, 1), (960, 3, 0), (992, 1, 0))
-    not_before = stimulus.idle_after_sweep(3)
+    not_before = stimulus.idle_after_sweep()
     for index, (start, shift, peak) in enumerate(layout):
         stimulus.entry(8 + index, gain=rng.randrange(0x0400, 0x4000), start=start, shift=shift, peak=peak,
                        not_before=not_before)
@@ -279,7 +281,7 @@ def case_segments():
 
     # Entry 0 rewritten in drain
     stimulus.entry(0, gain=0x3000, start=5, first=1, last=2, shift=3, peak=0)
-    not_before = stimulus.idle_after_sweep(2)
+    not_before = stimulus.idle_after_sweep()
     for field in range(5):
         stimulus.read(SEGMENT, field, not_before=not_before)
     for branch in (156, 256 + 156, 768 + 157, 0):
@@ -333,10 +335,10 @@ def case_two_sweeps():
 
     for sweep in range(2):
         if sweep:
-            stimulus.trigger(not_before=stimulus.idle_after_sweep(1))
+            stimulus.segment(0, not_before=stimulus.idle_after_sweep(), trigger=1)
         else:
             stimulus.trigger()
-        stimulus.segment(0, wait=8)
+            stimulus.segment(0, wait=8)
         stimulus.samples(signal(rng, frames(5), [(40.0 + sweep, 6000)], noise=1000))
         stimulus.segment(1)
         stimulus.samples(signal(rng, frames(5) + 100, [(150.0, 3000)], noise=2000))
@@ -354,8 +356,8 @@ def case_readback():
                              (CHANNEL, (0, 1, 2, 16 * 11, 16 * 11 + 1, 16 * 12)),
                              (RRC, (0, 31, 32)),
                              (REGION, (0, 1, 2, 3, 4, 16 * 7 + 3, 16 * 8)),
-                             (COEFFICIENT, (0, 1023)), (NOISE_FLOOR, (0, 1023)), (READ, (0,)),
-                             (9, (0,)), (15, (0xFFF,))):
+                             (COEFFICIENT, (0, 1023, 1024)), (NOISE_FLOOR, (0, 1023)), (READ, (0,)),
+                             (9, (0,)), (12, (5,)), (15, (0xFFF,))):
         everything += [(space, address) for address in addresses]
 
     # Reset values in idle
@@ -365,8 +367,8 @@ def case_readback():
         first = False
 
     # Writes with bits beyond each field
-    writes = ((CONTROL, CHANNELS, 0xFFF5), (CONTROL, REGIONS, 0xFFA5), (CONTROL, OUTPUTS, 0xFFFF),
-              (CONTROL, STATUS, 0xFFFF), (CONTROL, 5, 0x1234),
+    writes = ((CONTROL, CHANNELS, 0xFFFE), (CONTROL, REGIONS, 0xFFA5), (CONTROL, OUTPUTS, 0xFFFF),
+              (CONTROL, STATUS, 0xFFFF), (CONTROL, 5, 0x1234), (CONTROL, 0xFFF, 0x0001),
               (SEGMENT, 0, 0xABCD), (SEGMENT, 1, 0xFFFF), (SEGMENT, 2, 0x1234), (SEGMENT, 3, 0xFFFF),
               (SEGMENT, 4, 0x5555), (SEGMENT, 16 * 15 + 2, 0xC040), (SEGMENT, 256, 0x7777),
               (TAPER, 0, 0x1111), (TAPER, 15, 0xFEDC), (TAPER, 16, 0x2222),
@@ -375,7 +377,8 @@ def case_readback():
               (RRC, 0, 0x4321), (RRC, 31, 0x0001), (RRC, 32, 0x9999),
               (REGION, 0, 0xFFFF), (REGION, 1, 0x8001), (REGION, 2, 0xBEEF), (REGION, 3, 0xFFFF),
               (REGION, 16 * 7 + 3, 0x0013), (REGION, 16 * 8, 0x0404), (REGION, 4, 0x1234),
-              (COEFFICIENT, 1023, 0x1357), (NOISE_FLOOR, 1023, 0x2468), (9, 0, 0x1111))
+              (COEFFICIENT, 1023, 0x1357), (COEFFICIENT, 1024, 0x0FFF), (NOISE_FLOOR, 1023, 0x2468),
+              (9, 0, 0x1111), (12, 5, 0x2222))
     for space, address, value in writes:
         stimulus.config(space, address, value)
     for space, address in everything:
@@ -425,6 +428,12 @@ def case_readback():
             stimulus.config(NOISE_FLOOR, 5, 5)
             stimulus.config(TAPER, 1, 1)
             stimulus.read(CONTROL, STATUS)
+        if number == frames(4) + 9:
+            for space, address in ((CONTROL, STATUS), (CONTROL, 5), (REGION, 16 * 8), (9, 0),
+                                   (COEFFICIENT, 1024 + 5), (SEGMENT, 4)):
+                stimulus.config(CONTROL, CLEAR, 0)
+                stimulus.config(space, address, 0x0101)
+                stimulus.read(CONTROL, STATUS)
     stimulus.end_sweep()
 
     # Drain: refused words and a trigger that starts a discard
@@ -434,7 +443,7 @@ def case_readback():
     stimulus.read(CONTROL, STATUS, wait=20)
 
     # Discard ends at the next sweep marker, in idle
-    stimulus.config(CONTROL, CHANNELS, 2, not_before=stimulus.idle_after_sweep(1))
+    stimulus.config(CONTROL, CHANNELS, 2, not_before=stimulus.idle_after_sweep())
     stimulus.read(CONTROL, STATUS)
     stimulus.trigger(wait=20)
     stimulus.config(CONTROL, CLEAR, 0, wait=20)
@@ -443,6 +452,22 @@ def case_readback():
     stimulus.read(CONTROL, STATUS)
     stimulus.config(CONTROL, CLEAR, 0)
     stimulus.read(CONTROL, STATUS)
+
+    # Words at a trigger edge: in idle they belong to the new sweep, in drain they are discarded
+    stimulus.config(CONTROL, REGIONS, 0x01, trigger=1)
+    stimulus.read(CONTROL, REGIONS)
+    stimulus.read(CONTROL, STATUS)
+    stimulus.config(CONTROL, CLEAR, 0)
+    stimulus.samples(signal(rng, 8, noise=5000))
+    stimulus.end_sweep()
+    stimulus.config(SEGMENT, 16 * 3, 0x0ABC, wait=100, trigger=1)
+    stimulus.end_sweep(wait=20, trigger=1)
+    stimulus.config(SEGMENT, 16 * 3 + 1, 0x0155)
+    stimulus.end_sweep(not_before=stimulus.idle_after_sweep(), trigger=1)
+    stimulus.read(CONTROL, STATUS, not_before=stimulus.idle_after_sweep())
+    stimulus.read(SEGMENT, 16 * 3)
+    stimulus.read(SEGMENT, 16 * 3 + 1)
+    stimulus.config(CONTROL, CLEAR, 0)
 
     # Short sweep with every output word switched off but the readout's channel and mask
     stimulus.config(CONTROL, OUTPUTS, 0)
@@ -453,7 +478,7 @@ def case_readback():
     stimulus.samples(signal(rng, frames(4), [(12.0, 7000)], noise=1000))
     stimulus.read(CONTROL, STATUS)
     stimulus.end_sweep()
-    stimulus.read(CONTROL, STATUS, not_before=stimulus.idle_after_sweep(1))
+    stimulus.read(CONTROL, STATUS, not_before=stimulus.idle_after_sweep())
     stimulus.read(CONTROL, OUTPUTS)
     return stimulus
 

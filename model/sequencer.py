@@ -1,16 +1,18 @@
 IDLE = 1
 SWEEP = 2
-DRAIN = 3  # drain and readout, which the model does not tell apart
+DRAIN = 3  # drain and readout, which accept the same words and so are not told apart
 
 # TIMELINE BOUNDS
-# The drain and the readout have no fixed length. The block is certainly still draining for
-# DRAIN_MIN cycles after the sweep marker (512 flush tokens at one every two cycles), and certainly
-# idle again retrace_cycles() after it. Outcomes that differ between the two are refused in between.
-DRAIN_MIN = 1000
-DRAIN_MAX = (256 + 512) * 2 + 200
+# The drain has a fixed length, the readout passes only an upper bound. The block is certainly
+# still draining until the readout starts, and certainly idle again retrace_cycles() after the
+# sweep marker. Outcomes that differ between readout and idle are refused in between.
+FIRST_TOKEN_DELAY = 3
+TOKEN_SPACING = 2
+READOUT_DELAY = 64
 PASS_MAX = 1100
-STATUS_MARGIN = 64
-LANES = 4
+PASS_MARGIN = 50
+STATUS_MARGIN = 100
+LANES = 2
 
 
 class AmbiguousTiming(Exception):
@@ -21,30 +23,44 @@ def passes(channels):
     return max(1, -(-min(channels, 12) // LANES))
 
 
-def retrace_cycles(channels):
-    return DRAIN_MAX + PASS_MAX * passes(channels) + STATUS_MARGIN
+def readout_start(pads):
+    """Cycles from the sweep marker to the first readout cycle, after pads and 512 flush tokens."""
+    return FIRST_TOKEN_DELAY + TOKEN_SPACING * (pads + 511) + READOUT_DELAY
 
 
-def write_class(space, address):
+def retrace_cycles(channels, pads):
+    return readout_start(pads) + (PASS_MAX + PASS_MARGIN) * passes(channels) + STATUS_MARGIN
+
+
+def named(space, address):
     if space == 0:
-        return {0: "idle", 1: "idle", 2: "idle", 3: "clear", 4: "read only"}.get(address, "none")
+        return address < 5
     if space == 1:
-        return "every" if address < 256 and address % 16 < 4 else "none"
+        return address < 256 and address % 16 < 4
     if space == 2:
-        return "idle" if address < 16 else "none"
+        return address < 16
     if space == 3:
-        return "idle" if address < 192 and address % 16 < 2 else "none"
+        return address < 192 and address % 16 < 2
     if space == 4:
-        return "idle" if address < 32 else "none"
+        return address < 32
     if space == 5:
-        return "idle" if address < 128 and address % 16 < 4 else "none"
-    if space == 6:
-        return "every" if address < 1024 else "none"
-    if space == 7:
-        return "idle" if address < 1024 else "none"
+        return address < 128 and address % 16 < 4
+    if space in (6, 7):
+        return address < 1024
+    return False
+
+
+def acceptance(space, address):
+    """States in which a configuration word is taken: every, idle, read (idle and sweep) or never."""
+    if space == 0:
+        return "every" if address == 3 else "idle"
+    if space in (1, 6):
+        return "every"
+    if space in (2, 3, 4, 5, 7):
+        return "idle"
     if space == 8:
         return "read"
-    return "none"
+    return "never"
 
 
 class SegmentEntry:
@@ -146,8 +162,7 @@ class Registers:
             self.noise_floor[address] = value
 
     def read(self, space, address, status):
-        kind = write_class(space, address)
-        if kind == "none" or space >= 6:
+        if space >= 6 or not named(space, address):
             return 0
         if space == 0:
             return [self.channels, self.regions, self.outputs, 0, status][address]
@@ -184,13 +199,18 @@ class Sequencer:
         self.registers = datapath.registers
         self.state = IDLE
         self.overrun = 0
+        self.overrun_event = None
+        self.clear_event = None
         self.sweep_count = 0
         self.discard = False
         self.segment_seen = False
         self.last_word_time = None
         self.last_trigger_time = None
+        self.trigger_time = None
         self.marker_time = None
+        self.readout_time = None
         self.idle_time = None
+        self.pad_end = 0
 
     # State at an edge
     def settle(self, time):
@@ -199,16 +219,11 @@ class Sequencer:
             self.state = IDLE
 
     def uncertain(self, time):
-        return self.state == DRAIN and time >= self.marker_time + DRAIN_MIN
+        return self.state == DRAIN and time >= self.readout_time
 
     def refuse_if_uncertain(self, time, what):
         if self.uncertain(time):
             raise AmbiguousTiming("%s at edge %d may fall in readout or idle" % (what, time))
-
-    def set_overrun(self, time, value, what):
-        if value != self.overrun:
-            self.refuse_if_uncertain(time, what)
-        self.overrun = value
 
     def status_register(self):
         return self.state | (self.overrun << 3) | ((self.sweep_count & 0xFF) << 8)
@@ -222,34 +237,43 @@ class Sequencer:
     def edge(self, event):
         time = event.time
         self.settle(time)
+        self.overrun_event = None
+        self.clear_event = None
         rising = event.trigger and self.last_trigger_time != time - 1
         if event.trigger:
             self.last_trigger_time = time
-        if rising and event.valid:
-            raise AmbiguousTiming("trigger and west word at one edge %d" % time)
         if rising:
             self.trigger(time)
         if event.valid:
             self.word(event)
 
+        # An overrun event wins over a CLEAR write at the same edge
+        if self.overrun_event and not self.overrun:
+            self.refuse_if_uncertain(time, self.overrun_event)
+            self.overrun = 1
+        elif self.clear_event and self.overrun and not self.overrun_event:
+            self.refuse_if_uncertain(time, self.clear_event)
+            self.overrun = 0
+
     def trigger(self, time):
+        self.trigger_time = time
         if self.discard:
-            self.set_overrun(time, 1, "trigger during discard")
+            self.overrun_event = "trigger during discard"
         elif self.state == IDLE:
             self.state = SWEEP
             self.segment_seen = False
         elif self.state == SWEEP:
-            self.overrun = 1
+            self.overrun_event = "trigger in a sweep"
         else:
             self.refuse_if_uncertain(time, "trigger")
-            self.overrun = 1
+            self.overrun_event = "trigger in drain"
             self.discard = True
 
     def word(self, event):
         time = event.time
         if self.last_word_time is not None and time - self.last_word_time == 1:
             self.last_word_time = time
-            self.set_overrun(time, 1, "west word one cycle after another")
+            self.overrun_event = "west word one cycle after another"
             return
         self.last_word_time = time
         if self.discard:
@@ -271,40 +295,47 @@ class Sequencer:
         space = data >> 28
         address = (data >> 16) & 0xFFF
         value = data & 0xFFFF
-        kind = write_class(space, address)
-        if kind == "every":
-            if space == 6 and self.state == DRAIN and time < self.marker_time + DRAIN_MAX:
-                raise AmbiguousTiming("coefficient write at edge %d among pad tokens" % time)
-            self.registers.write(space, address, value)
-        elif kind == "clear":
-            self.set_overrun(time, 0, "overrun clear")
-        elif kind == "idle":
-            if self.state == IDLE:
-                self.registers.write(space, address, value)
-            else:
-                self.refuse_if_uncertain(time, "idle-only write")
-                self.overrun = 1
-        elif kind == "read":
-            if self.state in (IDLE, SWEEP):
-                space_read = value >> 12
-                address_read = value & 0xFFF
-                result = self.registers.read(space_read, address_read, self.status_register())
-                self.datapath.readback_word(space_read, address_read, result)
-            else:
+        accepted = acceptance(space, address)
+        if accepted == "never":
+            return
+
+        if accepted == "read":
+            if self.state == DRAIN:
                 self.refuse_if_uncertain(time, "read-back request")
-                self.overrun = 1
+                self.overrun_event = "read-back request in drain"
+                return
+            space_read = value >> 12
+            address_read = value & 0xFFF
+            if space_read == 0 and address_read == 4 and self.trigger_time == time:
+                raise AmbiguousTiming("STATUS read-back at the edge %d of a trigger" % time)
+            result = self.registers.read(space_read, address_read, self.status_register())
+            self.datapath.readback_word(space_read, address_read, result)
+            return
+
+        if accepted == "idle" and self.state != IDLE:
+            self.refuse_if_uncertain(time, "idle-only write")
+            self.overrun_event = "idle-only write outside idle"
+            return
+        if space == 0 and address == 3:
+            self.clear_event = "overrun clear"
+        elif space == 6 and self.state == DRAIN and time < self.marker_time + self.pad_end:
+            raise AmbiguousTiming("coefficient write at edge %d among pad tokens" % time)
+        elif named(space, address):
+            self.registers.write(space, address, value)
 
     def segment_marker(self, index):
         if self.segment_seen and self.datapath.close_segment():
-            self.overrun = 1
+            self.overrun_event = "short segment"
         self.segment_seen = True
         self.datapath.open_segment(index, self.registers.segments[index].copy())
 
     def sweep_marker(self, time):
         if self.segment_seen and self.datapath.close_segment():
-            self.overrun = 1
+            self.overrun_event = "short segment"
         self.sweep_count = (self.sweep_count + 1) & 0xFFFF
-        self.datapath.drain()
+        pads = self.datapath.drain()
         self.state = DRAIN
         self.marker_time = time
-        self.idle_time = time + retrace_cycles(self.registers.channels)
+        self.pad_end = FIRST_TOKEN_DELAY + TOKEN_SPACING * pads if pads else 0
+        self.readout_time = time + readout_start(pads)
+        self.idle_time = time + retrace_cycles(self.registers.channels, pads)

@@ -70,7 +70,7 @@ class Datapath:
     # Segments
     def open_segment(self, index, entry):
         mixed = int(self.tokens % 256 != 0)
-        parameter_set = self.markers % 2
+        parameter_set = (self.markers + 1) % 2
         self.markers += 1
         last_use = self.set_last_use[parameter_set]
         if last_use is not None and self.tokens - last_use < 768:
@@ -82,20 +82,18 @@ class Datapath:
         self.segment_mixed = mixed
 
     def close_segment(self):
-        """True when the segment in force completed fewer than four frames."""
-        open_frame = int(self.tokens % 256 != 0)
-        short = self.segment_frames < 4
-        if short != (self.segment_frames - self.segment_mixed < 4) or short != (self.segment_frames + open_frame < 4):
-            raise AmbiguousTiming("segment length at the four-frame limit depends on mixed or padded frames")
-        return short
+        """True when fewer than four frames were both begun and completed by the segment's samples."""
+        return max(0, self.segment_frames - self.segment_mixed) < 4
 
     def drain(self):
-        while self.tokens % 256:
+        pads = (256 - self.tokens % 256) % 256
+        for _ in range(pads):
             self.token((0, 0), "pad")
         for _ in range(512):
             self.token((0, 0), "flush")
         self.readout += readout_words(self.trace.accumulator, self.registers)
         self.trace.clear()
+        return pads
 
     # East words
     def status_word(self, sweep_count, overrun):
@@ -113,6 +111,7 @@ class Result:
         self.end_time = end_time
         self.last_event = events[-1].time if events else 0
         self.overrun = sequencer.overrun
+        self.idle_bound = sequencer.idle_time
         self.frames = datapath.frames
 
 
