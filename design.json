@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/settings_a.tcl",
     "sdc": [
-      "sdc/func.sdc",
-      "sdc/shift.sdc"
+      "sdc/flow.sdc"
     ]
   },
   "goal": {

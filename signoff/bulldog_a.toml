@@ -47,3 +47,40 @@ reason = "in scan shift mode the synchronizer is bypassed and the reset pin driv
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Ports in the mode where they carry no traffic. The specification budgets each port only in its own
+# mode. These entries state the budgets that the SDC gives elsewhere, so that no path is unconstrained.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.1, 3.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "ddc_*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+
+[[timing.port]]
+name = "swp_trigger"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+
+[[timing.port]]
+name = "swp_gate"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "swp_overrun"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
