@@ -42,3 +42,14 @@ RUN_EQUIV = $(PINNED) tools/equiv.sh
 
 export TECH_LEF CELL_LEF CELL_LIB MACRO_LEF MACRO_LIB RC_SCRIPT SIGNOFF_DIR
 export SYNTH SYNTH_THREADS EQUIV EQUIV_THREADS
+
+# SIMULATION
+# Gate-level runs take the kit's cell models and the SRAMs' functional models, with specify blocks off.
+SIM         := poppy
+SIM_THREADS := 2
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v) \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RUN_SIM      = $(PINNED) tools/sim.sh
+export SIM SIM_THREADS CELL_MODELS SRAM_MODELS
