@@ -1,0 +1,127 @@
+# STAGES
+# The scan simulation and the pin comparison read CHECK_STAGE, and the clock and top-metal checks read
+# the routed stage. Set CHECK_STAGE=final once the routed layouts exist.
+CHECKS_OUT     := build/checks
+CHECK_STAGE    ?= detail_place
+ROUTED_STAGE   ?= final
+SCAN_NETLIST   ?= $(LAYOUT)/$(CHECK_STAGE).v
+RESET_NETLIST  ?= $(NETLIST)
+ROUTED_DEF     ?= $(LAYOUT)/$(ROUTED_STAGE).def
+ROUTED_GDS     ?= $(LAYOUT)/$(ROUTED_STAGE).gds
+ROUTED_SPEF    ?=
+RCX_RULES      := $(PLATFORM)/rcx_patterns.rules
+CLOCK_MODES    := func:clk shift:scan_clk
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+CASES          := tests/cases
+
+.PHONY: project-checks scan-shift reset-x compare-pins utilization clock-skew top-metal \
+        test-project-checks test-scan-shift test-reset-x test-compare-pins test-utilization \
+        test-clock-skew test-top-metal
+
+# SCAN SHIFT
+scan-shift:
+	@echo "scan shift, revision $(REV), $(SCAN_NETLIST)"
+	@$(PYTHON) scripts/check_scan_shift --netlist $(SCAN_NETLIST) --chains $(LAYOUT)/scan_stitch.chains \
+	  --bench scripts/scan_shift_tb.sv --simulator "$(RUN_SIM)" --log $(CHECKS_OUT)/$(REV)/scan_shift.log
+
+# RESET FROM UNKNOWN
+reset-x:
+	@echo "reset from unknown, $(RESET_NETLIST)"
+	@$(PYTHON) scripts/check_reset_x --netlist $(RESET_NETLIST) --bench scripts/reset_x_tb.sv --simulator "$(RUN_SIM)" \
+	  --log $(CHECKS_OUT)/reset_x.log
+
+# PINS OF REVISION B AGAINST A
+compare-pins:
+	@echo "pin comparison, $(CHECK_STAGE)"
+	@$(PYTHON) scripts/compare_pins --reference $(BUILD)/a/$(CHECK_STAGE).def --revision $(BUILD)/b/$(CHECK_STAGE).def \
+	  --settings flow/settings_a.tcl
+
+# UTILIZATION
+utilization:
+	@echo "utilization, revision $(REV)"
+	@$(PYTHON) scripts/check_utilization --def $(LAYOUT)/scan_stitch.def --settings $(SETTINGS) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+
+# CLOCK SKEW AND INSERTION DELAY
+# One run a mode, each with the clock that the mode times.
+clock-skew:
+	@mkdir -p $(CHECKS_OUT)/$(REV)
+	@for pair in $(CLOCK_MODES); do \
+	  mode=$${pair%%:*}; clock=$${pair##*:}; \
+	  echo "clock skew, revision $(REV), $$clock in $$mode"; \
+	  LAYOUT_DEF=$(ROUTED_DEF) MODE_SDC=sdc/$$mode.sdc CLOCK=$$clock SPEF=$(ROUTED_SPEF) RCX_RULES=$(RCX_RULES) \
+	    SPEF_OUT=$(CHECKS_OUT)/$(REV)/clock_skew.spef $(RUN_PNR) scripts/clock_skew.tcl \
+	    > $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log 2>&1; status=$$?; \
+	  grep -E "^(insertion|skew|pass|FAIL)" $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q "^FAIL" $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log || tail -20 $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log; \
+	    exit 1; \
+	  fi; \
+	done
+
+# TOPMETAL2
+top-metal:
+	@echo "top metal, revision $(REV), $(ROUTED_GDS)"
+	@$(KLAYOUT_PYTHON) scripts/check_top_metal --gds $(ROUTED_GDS) --top $(TOP)
+
+project-checks:
+	@$(MAKE) --no-print-directory reset-x
+	@$(MAKE) --no-print-directory compare-pins
+	@for rev in a b; do \
+	  for check in scan-shift utilization clock-skew top-metal; do \
+	    $(MAKE) --no-print-directory REV=$$rev $$check || exit 1; \
+	  done; \
+	done
+
+# BAD INPUTS
+# Each check must fail on its case, with the message that names the fault.
+define expect_failure
+	@mkdir -p $(CHECKS_OUT)/cases
+	@if $(2) > $(CHECKS_OUT)/cases/$(1).log 2>&1; then \
+	  cat $(CHECKS_OUT)/cases/$(1).log; echo "$(1): the check passed a bad input"; exit 1; \
+	fi
+	@for message in $(3); do \
+	  grep -qF -- "$$message" $(CHECKS_OUT)/cases/$(1).log \
+	    || { cat $(CHECKS_OUT)/cases/$(1).log; echo "$(1): no '$$message' in the failure"; exit 1; }; \
+	done
+	@echo "$(1): failed as it must"
+endef
+
+test-scan-shift:
+	$(call expect_failure,bad_scan_chain,$(PYTHON) scripts/check_scan_shift --netlist $(CASES)/bad_scan_chain/netlist.v \
+	  --chains $(CASES)/bad_scan_chain/chains --bench scripts/scan_shift_tb.sv --simulator "$(RUN_SIM)" \
+	  --log $(CHECKS_OUT)/cases/bad_scan_chain.sim.log,'chain 5 lost or changed' 'FAIL scan shift')
+
+test-reset-x:
+	$(call expect_failure,bad_reset_x,$(PYTHON) scripts/check_reset_x --netlist $(CASES)/bad_reset_x/netlist.v \
+	  --bench scripts/reset_x_tb.sv --simulator "$(RUN_SIM)" --log $(CHECKS_OUT)/cases/bad_reset_x.sim.log,\
+	  'res_valid unknown in cycle 0 of reset' 'FAIL reset from unknown')
+
+test-compare-pins:
+	$(call expect_failure,bad_pins,$(PYTHON) scripts/compare_pins --reference $(CASES)/bad_pins/revision_a.def \
+	  --revision $(CASES)/bad_pins/revision_b.def --settings $(CASES)/bad_pins/settings.tcl,\
+	  'west pin ddc_type[1] moved' "east pin res_valid moved from ['Metal3'] to ['Metal4']" 'north pins out of order' 'FAIL pin comparison')
+
+test-utilization:
+	$(call expect_failure,sparse_utilization,$(PYTHON) scripts/check_utilization --def $(CASES)/sparse_layout/layout.def \
+	  --settings flow/settings_a.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF),'FAIL utilization: 4.93 %')
+
+test-clock-skew:
+	@mkdir -p $(CHECKS_OUT)/cases
+	$(call expect_failure,missing_routed_layout,LAYOUT_DEF=$(CHECKS_OUT)/cases/missing.def MODE_SDC=$(CASES)/sparse_layout/clock.sdc \
+	  CLOCK=clk RCX_RULES=$(RCX_RULES) SPEF_OUT=$(CHECKS_OUT)/cases/clock_skew.spef $(RUN_PNR) scripts/clock_skew.tcl,\
+	  'FAIL clock skew: no routed layout')
+	$(call expect_failure,unrouted_layout,LAYOUT_DEF=$(CASES)/sparse_layout/layout.def MODE_SDC=$(CASES)/sparse_layout/clock.sdc \
+	  CLOCK=clk RCX_RULES=$(RCX_RULES) SPEF_OUT=$(CHECKS_OUT)/cases/clock_skew.spef $(RUN_PNR) scripts/clock_skew.tcl,\
+	  'holds no routed net' 'FAIL clock skew')
+
+test-top-metal:
+	@mkdir -p $(CHECKS_OUT)/cases
+	@$(KLAYOUT_PYTHON) scripts/check_top_metal --gds $(CASES)/top_metal_clean/layout.gds.txt --top $(TOP) \
+	  > $(CHECKS_OUT)/cases/top_metal_clean.log 2>&1 || { cat $(CHECKS_OUT)/cases/top_metal_clean.log; exit 1; }
+	@echo "top_metal_clean: passed as it must"
+	$(call expect_failure,top_metal_bad,$(KLAYOUT_PYTHON) scripts/check_top_metal \
+	  --gds $(CASES)/top_metal_bad/layout.gds.txt --top $(TOP),\
+	  '2 shapes on TopMetal2' 'TopMetal1 lines 4.000 um apart' 'TopMetal2 lines 3.000 um apart' 'FAIL top metal')
+
+test-project-checks: test-scan-shift test-reset-x test-compare-pins test-utilization test-clock-skew test-top-metal

@@ -1,0 +1,1 @@
+create_clock -name clk -period 7.142 [get_ports clk]
