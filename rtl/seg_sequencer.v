@@ -22,14 +22,14 @@ module seg_sequencer (
   output reg nf_write,
   output [9:0] nf_point,
   output [15:0] nf_value,
-  output reg cfg_write,
+  output cfg_write,
   output [3:0] cfg_space,
   output [11:0] cfg_address,
   output [15:0] cfg_value,
   output reg snap_load,
   output snap_set,
   output [3:0] snap_segment,
-  output reg readback_request,
+  output readback_request,
   output [3:0] readback_space,
   output [11:0] readback_address,
   output reg readout_start,
@@ -89,9 +89,9 @@ module seg_sequencer (
   reg [4:0] pfb_tail;
   reg [5:0] fft_tail;
   reg [2:0] readout_tail;
-  reg [3:0] config_space;
-  reg [11:0] config_address;
+  reg [9:0] config_address;
   reg [15:0] config_value;
+  reg sweep_ended;
 
   // TRIGGER
   // A trigger acts before a word at the same edge, so that word already sees the new state or discard.
@@ -149,6 +149,7 @@ module seg_sequencer (
       init_active <= 1'b0;
       init_address <= 8'd0;
       sweep_count <= 16'd0;
+      sweep_ended <= 1'b0;
     end else begin
       if (state == INIT) begin
         startup_count <= startup_count + 9'd1;
@@ -168,7 +169,10 @@ module seg_sequencer (
         state <= IDLE;
       end
 
-      if (sweep_end) begin
+      // The count steps one cycle after the marker's state change, off the long marker decode.
+      // No read-back sees the gap, since a request is refused in drain.
+      sweep_ended <= sweep_end;
+      if (sweep_ended) begin
         sweep_count <= sweep_count + 16'd1;
       end
     end
@@ -282,36 +286,34 @@ module seg_sequencer (
   // CONFIGURATION OUTPUT
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_space <= 4'd0;
-      config_address <= 12'd0;
+      config_address <= 10'd0;
       config_value <= 16'd0;
-      cfg_write <= 1'b0;
       coef_write <= 1'b0;
       nf_write <= 1'b0;
-      readback_request <= 1'b0;
     end else begin
       if (config_taken) begin
-        config_space <= word_space;
-        config_address <= word_address;
+        config_address <= word_address[9:0];
         config_value <= word_data[15:0];
       end
 
-      cfg_write <= cfg_write_next;
       coef_write <= coef_write_next;
       nf_write <= nf_write_next;
-      readback_request <= readback_next;
     end
   end
 
-  assign cfg_space = config_space;
-  assign cfg_address = config_address;
-  assign cfg_value = config_value;
-  assign coef_address = config_address[9:0];
+  // The configuration registers take writes and requests straight from the decoded word and register
+  // them at their own end, so that the long wires to their far side end in registers.
+  assign cfg_write = cfg_write_next;
+  assign cfg_space = word_space;
+  assign cfg_address = word_address;
+  assign cfg_value = word_data[15:0];
+  assign readback_request = readback_next;
+  assign coef_address = config_address;
   assign coef_value = config_value;
-  assign nf_point = config_address[9:0];
+  assign nf_point = config_address;
   assign nf_value = config_value;
-  assign readback_space = config_value[15:12];
-  assign readback_address = config_value[11:0];
+  assign readback_space = word_data[15:12];
+  assign readback_address = word_data[11:0];
 
   // CLOCK ENABLES
   // Each gate stays open for a tail after the last token, write or done, long enough for the
