@@ -48,17 +48,34 @@ module fft_delay_memory #(
   end
 
   // WRITE PORT
-  // The token's word is written in the cycle after its read ahead, at an address that no read
-  // of that or the next token can meet.
+  // The butterfly output is registered once before the write register at the macro, so the wire
+  // between them gets a cycle of its own. The token's word is written two cycles after the token,
+  // at an address that no read of that or the next token can meet.
+  reg feed_valid;
+  reg [ADDRESS_BITS-1:0] feed_slot;
+  reg [31:0] feed_word;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_valid <= 1'b0;
+      feed_slot <= {ADDRESS_BITS{1'b0}};
+      feed_word <= 32'd0;
+    end else begin
+      feed_valid <= shift;
+      feed_slot <= slot;
+      feed_word <= feed;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
       write_address <= 8'd0;
       write_data <= 32'd0;
     end else begin
-      write_enable <= shift | init_active;
-      write_address <= init_active ? init_address : {{PAD_BITS{1'b0}}, slot};
-      write_data <= init_active ? 32'd0 : feed;
+      write_enable <= feed_valid | init_active;
+      write_address <= init_active ? init_address : {{PAD_BITS{1'b0}}, feed_slot};
+      write_data <= init_active ? 32'd0 : feed_word;
     end
   end
 

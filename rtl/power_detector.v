@@ -43,6 +43,12 @@ module power_detector (
   end
 
   // SUM
+  // The upper half is added with and without the carry of the lower half, and that carry selects
+  // the result, which halves the carry chain.
+  wire [16:0] sum_low = {1'b0, power_re[15:0]} + {1'b0, power_im[15:0]};
+  wire [15:0] sum_upper = {1'b0, power_re[30:16]} + {1'b0, power_im[30:16]};
+  wire [15:0] sum_upper_carry = {1'b0, power_re[30:16]} + {1'b0, power_im[30:16]} + 16'd1;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -51,7 +57,7 @@ module power_detector (
       out_tag <= 10'd0;
     end else begin
       out_valid <= square_valid;
-      out_power <= {1'b0, power_re} + {1'b0, power_im};
+      out_power <= {sum_low[16] ? sum_upper_carry : sum_upper, sum_low[15:0]};
       out_position <= square_position;
       out_tag <= square_tag;
     end

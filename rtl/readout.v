@@ -38,9 +38,9 @@ module readout #(
   localparam [2:0] STATUS = 3'd6;
   localparam [2:0] FINISH = 3'd7;
 
-  // The last point reaches the accumulators eight cycles after its read,
-  // so the channel words wait seven cycles after the read phase.
-  localparam [2:0] DRAIN_LAST = 3'd6;
+  // The last point reaches the accumulators nine cycles after its read,
+  // so the channel words wait eight cycles after the read phase.
+  localparam [2:0] DRAIN_LAST = 3'd7;
 
   // PASS CONTROL
   reg [2:0] state;
@@ -49,10 +49,12 @@ module readout #(
   reg [2:0] drain_count;
   reg [2:0] emit;                 // lane whose power is sent
   reg [7:0] regions_left;
+  reg final_pass;                 // base plus LANES reaches the channel count
   reg mask_valid;
 
   wire [3:0] channels = (channel_count > 4'd12) ? 4'd12 : channel_count;
-  wire last_pass = ({1'b0, base} + LANE_COUNT) >= {1'b0, channels};
+  wire first_final = LANE_COUNT >= {1'b0, channels};
+  wire next_final = ({1'b0, base} + {LANE_COUNT[3:0], 1'b0}) >= {1'b0, channels};
   wire [4:0] emit_channel = {1'b0, base} + {2'd0, emit};
   wire channel_word = (state == CHANNEL) && (emit_channel < {1'b0, channels});
   wire channels_done = (emit == LAST_LANE) || ((emit_channel + 5'd1) >= {1'b0, channels});
@@ -68,6 +70,7 @@ module readout #(
       drain_count <= 3'd0;
       emit <= 3'd0;
       regions_left <= 8'd0;
+      final_pass <= 1'b0;
       trace_read <= 1'b0;
       trace_read_point <= 10'd0;
       done <= 1'b0;
@@ -79,6 +82,7 @@ module readout #(
             state <= SETUP;
             pass <= 4'd0;
             base <= 4'd0;
+            final_pass <= first_final;
           end
         end
         SETUP: begin
@@ -107,24 +111,26 @@ module readout #(
             if (mask_phase) begin
               state <= MASK;
               regions_left <= region_enable;
-            end else if (last_pass) begin
+            end else if (final_pass) begin
               state <= STATUS;
             end else begin
               state <= SETUP;
               pass <= pass + 4'd1;
               base <= base + LANE_COUNT[3:0];
+              final_pass <= next_final;
             end
           end
         end
         MASK: begin
           regions_left <= regions_after;
           if (regions_after == 8'd0) begin
-            if (last_pass) begin
+            if (final_pass) begin
               state <= STATUS;
             end else begin
               state <= SETUP;
               pass <= pass + 4'd1;
               base <= base + LANE_COUNT[3:0];
+              final_pass <= next_final;
             end
           end
         end
@@ -139,6 +145,26 @@ module readout #(
     end
   end
 
+  // PASS SETUP
+  // The lanes and the point register load in the first read cycle, and the peaks clear in the cycle
+  // after start, each from a register of its own, since these fan out to several hundred flops.
+  // The trace-word flag follows the pass number a cycle late, long before the first point.
+  reg lane_load;
+  reg peak_clear;
+  reg trace_pass;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_load <= 1'b0;
+      peak_clear <= 1'b0;
+      trace_pass <= 1'b0;
+    end else begin
+      lane_load <= (state == SETUP);
+      peak_clear <= (state == IDLE) && start;
+      trace_pass <= (pass == 4'd0) && trace_enable;
+    end
+  end
+
   // TRACE CLEAR
   reg clear_pending;
   reg [9:0] clear_pending_point;
@@ -150,7 +176,7 @@ module readout #(
       trace_clear <= 1'b0;
       trace_clear_point <= 10'd0;
     end else begin
-      clear_pending <= trace_read && last_pass;
+      clear_pending <= trace_read && final_pass;
       clear_pending_point <= trace_read_point;
       trace_clear <= clear_pending;
       trace_clear_point <= clear_pending_point;
@@ -173,7 +199,7 @@ module readout #(
       in_valid <= trace_data_valid;
       in_acc <= trace_acc;
       in_nf <= trace_nf;
-      if (state == SETUP)
+      if (lane_load)
         in_point <= 10'h3FF;
       else if (trace_data_valid)
         in_point <= in_point + 10'd1;
@@ -183,15 +209,19 @@ module readout #(
   // NOISE FLOOR CORRECTION
   wire [24:0] floor_difference = {1'b0, in_acc[35:12]} - {9'd0, in_nf};
   wire [35:0] corrected = floor_difference[24] ? 36'd0 : {floor_difference[23:0], in_acc[11:0]};
-  wire trace_word = in_valid && (pass == 4'd0) && trace_enable;
+  wire trace_word = in_valid && trace_pass;
 
+  // The lanes and the region peaks each take their own copy of the value.
   reg [35:0] value;
+  reg [35:0] peak_value;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       value <= 36'd0;
+      peak_value <= 36'd0;
     end else begin
       value <= corrected;
+      peak_value <= corrected;
     end
   end
 
@@ -204,18 +234,31 @@ module readout #(
       localparam [4:0] LANE_INDEX = lane;
       wire [4:0] lane_channel = {1'b0, base} + LANE_INDEX;
       wire lane_active = lane_channel < {1'b0, channels};
-      wire [11:0] lane_entry = lane_active ? channel_table[12 * lane_channel +: 12] : 12'd0;
+
+      // The lane's channel entry is registered in the setup cycle and loaded in the next.
+      reg entry_active;
+      reg [11:0] lane_entry;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_active <= 1'b0;
+          lane_entry <= 12'd0;
+        end else begin
+          entry_active <= lane_active;
+          lane_entry <= lane_active ? channel_table[12 * lane_channel +: 12] : 12'd0;
+        end
+      end
 
       integration_lane u_lane (
         .clk(clk),
         .rst_n(rst_n),
-        .load(state == SETUP),
-        .active(lane_active),
+        .load(lane_load),
+        .active(entry_active),
         .channel_start(lane_entry[9:0]),
         .channel_shift(lane_entry[11:10]),
         .rrc_table(rrc_table),
+        .advance(trace_data_valid),
         .point_valid(in_valid),
-        .point(in_point),
         .value(value),
         .power(lane_power[44 * lane +: 44])
       );
@@ -223,9 +266,23 @@ module readout #(
   endgenerate
 
   // MASK REGION PEAKS
+  // The comparison of a value with each peak is built from three 12-bit parts, which keeps the
+  // one-cycle update loop short.
   reg [7:0] region_hit;
+  reg [7:0] region_larger;
   reg [287:0] peak;               // eight 36-bit peaks
   integer r;
+  integer k;
+
+  always @* begin
+    for (k = 0; k < 8; k = k + 1) begin
+      region_larger[k] = (peak_value[35:24] > peak[36 * k + 24 +: 12]) ||
+                         ((peak_value[35:24] == peak[36 * k + 24 +: 12]) &&
+                          ((peak_value[23:12] > peak[36 * k + 12 +: 12]) ||
+                           ((peak_value[23:12] == peak[36 * k + 12 +: 12]) &&
+                            (peak_value[11:0] > peak[36 * k +: 12]))));
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,23 +293,51 @@ module readout #(
         region_hit[r] <= in_valid &&
                          (in_point >= region_table[41 * r +: 10]) &&
                          (in_point <= region_table[41 * r + 10 +: 10]);
-        if ((state == IDLE) && start)
+        if (peak_clear)
           peak[36 * r +: 36] <= 36'd0;
-        else if (region_hit[r] && (value > peak[36 * r +: 36]))
-          peak[36 * r +: 36] <= value;
+        else if (region_hit[r] && region_larger[r])
+          peak[36 * r +: 36] <= peak_value;
       end
     end
   end
 
   // MASK WORD SELECTION
-  reg [2:0] next_region;
+  // The region of the next mask word is kept one-hot and taken a cycle ahead, from the enable
+  // mask on entry and from the remaining regions after that.
+  wire [7:0] first_region = region_enable & (~region_enable + 8'd1);
+  wire [7:0] following_region = regions_after & (~regions_after + 8'd1);
+
+  reg [7:0] region_select;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_select <= 8'd0;
+    end else if (state == CHANNEL) begin
+      region_select <= first_region;
+    end else if (state == MASK) begin
+      region_select <= following_region;
+    end
+  end
+
+  reg [2:0] selected_region;
+  reg [35:0] selected_peak;
+  reg [15:0] selected_mantissa;
+  reg [4:0] selected_exponent;
   integer n;
 
   always @* begin
-    next_region = 3'd0;
-    for (n = 7; n >= 0; n = n - 1)
-      if (regions_left[n])
-        next_region = n[2:0];
+    selected_region = 3'd0;
+    selected_peak = 36'd0;
+    selected_mantissa = 16'd0;
+    selected_exponent = 5'd0;
+    for (n = 0; n < 8; n = n + 1) begin
+      if (region_select[n]) begin
+        selected_region = selected_region | n[2:0];
+        selected_peak = selected_peak | peak[36 * n +: 36];
+        selected_mantissa = selected_mantissa | region_table[41 * n + 20 +: 16];
+        selected_exponent = selected_exponent | region_table[41 * n + 36 +: 5];
+      end
+    end
   end
 
   reg [2:0] mask_region;
@@ -269,10 +354,10 @@ module readout #(
       mask_exponent <= 5'd0;
     end else begin
       mask_valid <= (state == MASK);
-      mask_region <= next_region;
-      mask_peak <= peak[36 * next_region +: 36];
-      mask_mantissa <= region_table[41 * next_region + 20 +: 16];
-      mask_exponent <= region_table[41 * next_region + 36 +: 5];
+      mask_region <= selected_region;
+      mask_peak <= selected_peak;
+      mask_mantissa <= selected_mantissa;
+      mask_exponent <= selected_exponent;
     end
   end
 
