@@ -6,6 +6,9 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 repair_design
 
+# Synthesis saw no wires, so flops of drive 1 are left driving long ones; resize and buffer them here.
+repair_timing -setup
+
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
