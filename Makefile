@@ -1,4 +1,5 @@
 include tools/tools.mk
+include scripts/checks.mk
 
 TOP      := bulldog_acp
 REV      ?= a
@@ -17,7 +18,7 @@ SCAN_ORDER := $(if $(filter b,$(REV)),$(BUILD)/a/scan_stitch.chains)
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: FORCE ci synth unit-counts $(STAGES) place picture ci-flow ci-checks equiv check-floorplan test-check-floorplan
+.PHONY: FORCE ci synth unit-counts $(STAGES) place picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
 FORCE:
 
 # SYNTHESIS
@@ -110,5 +111,36 @@ ci-flow:
 	@$(MAKE) --no-print-directory REV=a ci-checks
 	@$(MAKE) --no-print-directory REV=a equiv
 
-ci: ci-flow test-check-floorplan
-	@$(MAKE) --no-print-directory REV=a check-floorplan
+# SIGN-OFF
+SIGNOFF       := signoff
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT   := build/signoff
+CI_CHECKS     := lock,design,bench
+
+model-check:
+	@$(PYTHON) -m unittest discover -s model
+
+function-check:
+	@$(SIGNOFF) run signoff/bulldog_a.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_function
+
+early-a early-b: early-%:
+	@$(MAKE) --no-print-directory REV=$* detail_place
+	@$(SIGNOFF) run signoff/bulldog_$*.toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/detail_place.def \
+	  --out $(SIGNOFF_OUT)/ci_early_$*
+
+# CI
+CI_STEPS := model-check function-check ci-flow test-check-floorplan check-floorplan-a check-floorplan-b \
+            early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks
+
+scan-shift-a scan-shift-b: scan-shift-%:
+	@$(MAKE) --no-print-directory REV=$* scan-shift
+
+check-floorplan-a check-floorplan-b: check-floorplan-%:
+	@$(MAKE) --no-print-directory REV=$* check-floorplan
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
