@@ -83,7 +83,7 @@ module bank_update #(
   reg [7:0] pending_address;
   reg add_valid;
   reg [7:0] add_address;
-  reg forward;
+  reg [3:0] forward;              // one copy for each nine bits of the bank word
 
   // A bin on the point that the previous bin updates is read one cycle
   // before that write lands, so its update starts from write_data instead.
@@ -93,22 +93,45 @@ module bank_update #(
       pending_address <= 8'd0;
       add_valid <= 1'b0;
       add_address <= 8'd0;
-      forward <= 1'b0;
+      forward <= 4'd0;
     end else begin
       pending <= lookup_hit;
       pending_address <= read_address;
       add_valid <= pending;
       add_address <= pending_address;
-      forward <= pending && write_request && (pending_address == write_address);
+      forward <= {4{pending && write_request && (pending_address == write_address)}};
     end
   end
 
   // ADD OR MAX
-  wire [35:0] old_value = forward ? write_data : stored_word[35:0];
-  wire [36:0] sum = {1'b0, old_value} + {1'b0, value};
-  wire [35:0] sum_limited = sum[36] ? {36{1'b1}} : sum[35:0];
-  wire [35:0] larger = (value > old_value) ? value : old_value;
-  wire [35:0] result = peak ? larger : sum_limited;
+  // The macro's data pins span its width, so the forwarding select comes last and is
+  // copied for each group of bits: both candidates are computed, then one is picked.
+  function [35:0] combine;
+    input [35:0] old_value;
+    input [35:0] new_value;
+    input take_larger;
+    reg [36:0] sum;
+    begin
+      sum = {1'b0, old_value} + {1'b0, new_value};
+      if (take_larger)
+        combine = (new_value > old_value) ? new_value : old_value;
+      else if (sum[36])
+        combine = {36{1'b1}};
+      else
+        combine = sum[35:0];
+    end
+  endfunction
+
+  wire [35:0] stored_result = combine(stored_word[35:0], value, peak);
+  wire [35:0] forwarded_result = combine(write_data, value, peak);
+  wire [35:0] result;
+
+  genvar group;
+  generate
+    for (group = 0; group < 4; group = group + 1) begin : g_select
+      assign result[9*group +: 9] = forward[group] ? forwarded_result[9*group +: 9] : stored_result[9*group +: 9];
+    end
+  endgenerate
 
   // WRITE PORT
   wire clear_hit = trace_clear && (trace_clear_point[1:0] == BANK_SELECT);
