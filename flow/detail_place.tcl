@@ -11,6 +11,12 @@ repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement
+
+# Legalization stretches some wires of the repaired netlist, so a second repair follows it and only
+# the cells that this one adds or resizes are legalized again.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 
