@@ -116,24 +116,36 @@ From the frame's last sample at the west pins to bin 0 at the east pins, the bud
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20
+   :widths: 40 15 15
 
    * - stage
-     - cycles (budget)
+     - budget
+     - built
    * - input register and decoded word
+     - 2
      - 2
    * - sequencer, word to token
      - 1
+     - 1
    * - filter: memory read, products, adder tree, rounding
      - 9
+     - 7
    * - FFT: delay-line reads, butterflies, three twiddle multipliers
      - 20
+     - 18
    * - power detector
+     - 2
      - 2
    * - output register
      - 1
+     - 1
    * - total
      - 35
+     - 31
+
+The testbench measures 31 cycles on every frame of every run (``bench_frame_latency``). The filter
+shares four multipliers between I and Q, and each twiddle multiplier shares two, over the two cycles
+of a sample period, which saved about 11,000 cells for one cycle each.
 
 Only the delay lines and the counters advance on tokens. Every pipeline and multiplier register runs
 every cycle with a valid bit, so bin 0, which needs no later token, leaves at the same count at any
@@ -198,3 +210,75 @@ Memories
 
 SRAM wrappers tie off the BIST pins and tie ``A_DLY`` and ``B_DLY`` to 1. The delay lines of FFT
 stages 3 to 8 (63 words) are registers.
+
+Size
+----
+
+The plan estimated about 36,000 cells at four lanes. The first synthesis counted 68,998 cells
+(runs/r01_first_placement.rst): the FFT took 20,800 cells against 10,000, mostly the register delay
+lines of stages 3 to 8 and the twiddle multipliers, the configuration tables 10,300 against 3,000,
+and the readout 19,500 against 12,000. Each integration lane costs about 3,650 cells. We set
+``LANES`` = 2, the legal value nearest 33,000 cells, which gave 61,045 cells in run 2. Twelve channels
+then take six readout passes. After the timing fixes of runs 3 and 4 the netlist holds 63,814 cells
+and 9,102 registers, within the sign-off ceiling of 66,000 planned cells.
+
+Floorplan
+---------
+
+Utilization is standard-cell area, with scan flops, before the clock tree and repair, over the core
+area less the macros. The floorplan script reads the synthesized netlist's cell area, adds the scan
+flops' extra area, and sizes a core twice as wide as the die is tall so that this ratio is 49%:
+
+   core area = cell area / 0.49 + macro area = 1.084 / 0.49 + 0.850 = 3.06 mm²
+
+which gives a die of 2,509.9 x 1,255.0 um in revision A (run 4). Revision B gives the top 7% of
+revision A's height (23 rows, 87 um) to the north neighbour, for a die of 2,509.9 x 1,168.0 um and
+54.1% utilization. The requirements expected about 55% from a smaller cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - row
+     - orientation
+     - macros, west to east
+   * - south edge
+     - MX, pins north
+     - filter history I and Q, filter coefficients
+   * - north edge
+     - R0, pins south
+     - FFT delay lines 0 and 1, bin reorder
+   * - middle, upper
+     - MX, pins north
+     - trace banks 0 and 1
+   * - middle, lower
+     - R0, pins south
+     - trace banks 2 and 3, back to back with banks 0 and 1
+
+Macros are found by master and instance name and placed from the outline, with 20 um halos, 20 um
+between macros in a row, a 20 um channel between each edge row and the core edge for the north and
+south pins, and 10 um between the backs of the middle pair, which ends 200 um short of the east core
+edge. In revision B the north row moves down with the edge and the middle pair is centred again
+between the rows. Every flop that captures an SRAM output is moved to its macro's pin edge after
+global placement, because the read path has only about 1.1 ns left for the wire.
+
+West and east pins (Metal3) lie in the middle third of revision A's height, south pins (Metal2) at
+the east end of the south edge, and north pins (Metal2) at the centre of the north edge with a pitch
+of 4.8 um. Every west, east and south pin lies below 90% of revision A's height, so revision B keeps
+their coordinates.
+
+Power grid
+----------
+
+Metal1 follow-pin rails feed the cells. TopMetal1 straps 10 um wide at a 150 um pitch run across the
+core and are the block's supply pins. Metal5 straps 2 um wide at a 20 um pitch cross every macro to
+reach its Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Nothing is drawn on TopMetal2. TopMetal1
+straps stand 10 um apart, over the 5 um that wide TopMetal lines running side by side need.
+
+Scan
+----
+
+Every flop is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan and stitched by location after
+global placement into eight chains of 1,137 or 1,138 flops (run 4), from ``scan_in`` to the gated
+``scan_out`` pins. No chain ends on the reset synchronizer's first stage. Revision B reuses revision
+A's chain order, so both revisions have one scan netlist.

@@ -1,0 +1,102 @@
+Runs
+====
+
+One row a run that decided something. Slack is setup at the slow corner (1.08 V, 125 C) with 5%
+derate and 0.21 ns uncertainty, from the flow's own timing with placement parasitics, unless the
+stage says otherwise. Hold, overflow and DRC are blank until the stage that measures them is reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 8 14 9 9 7 8 6 12 9
+
+   * - run
+     - commit
+     - rev
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells, area (mm²)
+     - record
+   * - 1
+     - 9bbe71f
+     - A
+     - detailed placement
+     - -2.230
+     - -359.5
+     -
+     -
+     -
+     - 68,998, 1.115
+     - r01
+   * - 1
+     - 9bbe71f
+     - B
+     - detailed placement
+     - -2.181
+     - -439.2
+     -
+     -
+     -
+     - 68,998, 1.115
+     - r01
+   * - 2
+     - 48f3821
+     - A
+     - detailed placement
+     - -2.880
+     - -72.5
+     -
+     -
+     -
+     - 61,045, 1.022
+     - r02
+   * - 3
+     - 80d72d4
+     - A
+     - detailed placement
+     - +0.238
+     - 0
+     -
+     -
+     -
+     - 62,410, 1.03
+     - r03
+   * - 3
+     - 80d72d4
+     - B
+     - detailed placement
+     - -4.352
+     - -127.3
+     -
+     -
+     -
+     - 62,410, 1.03
+     - r03
+   * - 4
+     - 794f45c
+     - A
+     - detailed placement
+     - +0.754
+     - 0
+     -
+     -
+     -
+     - 63,814, 1.084
+     - r04
+   * - 4
+     - 794f45c
+     - B
+     - detailed placement
+     - +0.721
+     - 0
+     -
+     -
+     -
+     - 63,814, 1.084
+     - r04
+
+Cells are the synthesized netlist's count, and area is the standard-cell area with scan flops
+before repair, which sets the outline.
