@@ -115,7 +115,7 @@ ci-flow:
 SIGNOFF       := signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := build/signoff
-CI_CHECKS     := lock,design,bench
+CI_CHECKS     := lock,design,bench,coverage,mutants
 
 model-check:
 	@$(PYTHON) -m unittest discover -s model
