@@ -109,3 +109,31 @@ design.json.
      - Exactly 512 flush tokens pass through the filter, the FFT and the reorder memory, so every
        counter ends at zero.
      - ``two_sweeps`` (latency and bins of the second sweep)
+
+Changes after the review
+------------------------
+
+These changes to the plan were made after the review and have not had an independent review of
+their own. Each is covered by the bench runs named, which all pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - change
+     - reason
+     - covered by
+   * - two integration lanes in place of four
+     - the first synthesis counted 69,000 cells against about 33,000
+     - ``multipass`` (six passes for twelve channels)
+   * - the init pass also clears the noise floors, the FFT delay lines and the reorder memory
+     - every memory is known after reset, so netlist runs from random starts give no unknown value
+     - ``reset``; gate-level runs from random starts
+   * - the filter shares four multipliers and each twiddle multiplier two, over the two cycles of
+       a sample period
+     - about 11,000 cells saved for one cycle of latency each
+     - every case run, frame latency 31 cycles
+   * - segment sequencing decided by full frames after a marker, acceptance by configuration
+       space, a trigger acting before a word at its edge
+     - the specification left these open
+     - ``readback``, ``overrun``, ``segments``
