@@ -18,7 +18,7 @@ SCAN_ORDER := $(if $(filter b,$(REV)),$(BUILD)/a/scan_stitch.chains)
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: FORCE ci synth unit-counts $(STAGES) place picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
+.PHONY: FORCE handoff handoff-rev ci synth unit-counts $(STAGES) place picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
 FORCE:
 
 # SYNTHESIS
@@ -111,6 +111,38 @@ ci-flow:
 	@$(MAKE) --no-print-directory REV=a ci-checks
 	@$(MAKE) --no-print-directory REV=a equiv
 
+# HAND-OFF VIEWS
+# GDS, LEF, netlist and SDC of each revision, and a timing model and SPEF for each corner. Each
+# corner is written in a session of its own, from the functional SDC without its driving cells.
+HANDOFF        := $(BUILD)/handoff
+RCX_RULES      ?= $(PLATFORM)/rcx_patterns.rules
+CORNERS        := slow typ fast
+CELL_CORNER_slow  := slow_1p08V_125C
+CELL_CORNER_typ   := typ_1p20V_25C
+CELL_CORNER_fast  := fast_1p32V_m40C
+MACRO_CORNER_slow := slow_1p08V_125C
+MACRO_CORNER_typ  := typ_1p20V_25C
+MACRO_CORNER_fast := fast_1p32V_m55C
+
+$(HANDOFF)/func_views.sdc: sdc/func.sdc
+	@mkdir -p $(HANDOFF)
+	@grep -v "set_driving_cell" $< > $@
+
+handoff-corner-%: $(LAYOUT)/final.odb $(HANDOFF)/func_views.sdc
+	@STAGE_IN=$(LAYOUT)/final.odb SDC_FILE=$(HANDOFF)/func_views.sdc HANDOFF_DIR=$(HANDOFF) REVISION=$(REV) \
+	  HANDOFF_CORNER=$* RCX_RULES=$(RCX_RULES) \
+	  CELL_LIB=$(subst slow_1p08V_125C,$(CELL_CORNER_$*),$(CELL_LIB)) \
+	  MACRO_LIB="$(foreach m,$(MACROS),$(call view,lib,$(m)_$(MACRO_CORNER_$*).lib))" \
+	  $(RUN_PNR) flow/handoff.tcl > $(HANDOFF)/$(REV)_$*.log 2>&1 || { tail -20 $(HANDOFF)/$(REV)_$*.log; exit 1; }
+
+handoff-rev: $(addprefix handoff-corner-,$(CORNERS))
+	@cp $(LAYOUT)/final.gds $(HANDOFF)/$(TOP)_$(REV).gds
+	@ls $(HANDOFF)/$(TOP)_$(REV)*
+
+handoff:
+	@$(MAKE) --no-print-directory REV=a handoff-rev
+	@$(MAKE) --no-print-directory REV=b handoff-rev
+
 # SIGN-OFF
 SIGNOFF       := signoff
 SIGNOFF_CORES ?= 8
@@ -144,3 +176,52 @@ ci:
 	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# CLOCK TREE AND ROUTING
+# These stages time the slow and the fast corner together, so the fast views join their stamps.
+FAST_LIB     := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach m,$(MACROS),$(call view,lib,$(m)_fast_1p32V_m55C.lib))
+CORNER_VIEWS := flow/corners.tcl $(FAST_LIB)
+ROUTE_STAGES := cts cts_repair global_route detail_route final
+export FAST_LIB RCX_RULES
+
+.PHONY: $(ROUTE_STAGES) route gds
+
+define route_rules
+$(LAYOUT)/$(1).sha: $(2) FORCE
+	@scripts/stamp $$@ flow/$(1).tcl $(COMMON) $(CORNER_VIEWS) $(2)
+
+$(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sha
+	@echo "$(1), revision $(REV)"
+	@start=$$$$(date +%s); STAGE_IN=$(2) STAGE_OUT=$(LAYOUT)/$(1) \
+	  $(RUN_PNR) flow/$(1).tcl > $(LAYOUT)/$(1).log 2>&1 || { tail -40 $(LAYOUT)/$(1).log; exit 1; }; \
+	  echo "report: $(1) took $$$$(($$$$(date +%s) - start)) s"
+	@grep -h "^report:" $(LAYOUT)/$(1).log || true
+
+$(1): $(LAYOUT)/$(1).odb
+endef
+
+$(eval $(call route_rules,cts,$(LAYOUT)/detail_place.odb))
+$(eval $(call route_rules,cts_repair,$(LAYOUT)/cts.odb))
+$(eval $(call route_rules,global_route,$(LAYOUT)/cts_repair.odb))
+$(eval $(call route_rules,detail_route,$(LAYOUT)/global_route.odb))
+$(eval $(call route_rules,final,$(LAYOUT)/detail_route.odb))
+
+# GDS
+# The drawn cells and SRAMs of the kit take the place of their abstracts in the final DEF.
+KLAYOUT   := klayout
+CELL_GDS  := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(LAYOUT)/final.gds: $(LAYOUT)/final.odb flow/gds.py
+	@echo "gds, revision $(REV)"
+	@$(PINNED) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(LAYOUT)/final.def -rd gds_out=$(LAYOUT)/final.new.gds \
+	  -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" \
+	  > $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
+	@mv $(LAYOUT)/final.new.gds $@
+	@grep "^gds:" $(LAYOUT)/gds.log
+
+gds: $(LAYOUT)/final.gds
+
+route: gds

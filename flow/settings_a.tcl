@@ -78,3 +78,32 @@ set max_displacement {500 100}
 
 # PICTURE
 set picture_width 640
+
+# CLOCK TREE
+set clock_cluster_size 8       ;# the cells' fanout limit holds on clock nets too
+set clock_cluster_diameter 60.0
+set clock_max_skew 0.15
+set clock_max_slew 0.15        ;# at the slow corner, for 150 ps at typical
+set tree_pins {RESET_B SCE}    ;# register pins whose nets get trees of their own
+set tree_buffers sg13g2_buf_*
+set tree_inverters sg13g2_inv_*
+
+# TIMING REPAIR
+# Sign-off extracts with maximum RC, and it read up to 0.35 ns less setup slack and 12 % more slew than the flow.
+set setup_margin 0.4
+set slew_margin 20             ;# percent of each slew limit
+set cap_margin 10              ;# percent of each capacitance limit
+set hold_margin 0.03
+set sram_hold_margin 0.1       ;# extra hold uncertainty at the SRAM clock pins
+
+# GLOBAL ROUTING
+# Capacity held back by layer, most on the lower layers where the pins crowd. Metal1 carries the rails.
+set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10          ;# percent below the antenna ratio
+set antenna_diode sg13g2_antennanp
+
+# DETAILED ROUTING
+set route_iterations 64
+
+# FILL
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+# CLOCK TREE
+# clk and scan_clk meet at the root mux, so one tree from its output reaches the clock gates, the flops and the SRAMs.
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts
+
+# RESET AND SCAN ENABLE TREES
+# The repair before placement buffers the reset and scan_en as long chains of buffers, some 50 deep, which miss
+# the bound on rst_n. Their buffers are taken out and each net gets a balanced tree like a clock's.
+proc tree_root {pin} {
+  set net [$pin getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match $::tree_buffers [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+proc tree_buffers {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [string match $::tree_buffers [[$inst getMaster] getName]]} {
+      lappend found [$inst getName] {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+  foreach name $tree_pins {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      dict incr roots [[tree_root $pin] getName]
+    }
+  }
+}
+set tree_nets {}
+dict for {name sinks} $roots {
+  if {$sinks > $clock_cluster_size} {
+    set buffers [tree_buffers [$block findNet $name]]
+    puts "report: tree for $name with $sinks sinks in place of [llength $buffers] buffers"
+    if {[llength $buffers]} {
+      remove_buffers {*}$buffers
+    }
+    lappend tree_nets $name
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size
+
+# The repairs that follow would buffer these trees again against crosstalk into long chains, so their
+# nets are held as they are until the routed repair.
+proc hold_tree {net} {
+  $net setDoNotTouch 1
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {![$pin isInputSignal] || !([string match $::tree_buffers $master] || [string match $::tree_inverters $master])} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        hold_tree [$output getNet]
+      }
+    }
+  }
+}
+
+foreach name $tree_nets {
+  hold_tree [$block findNet $name]
+}
+
+# TIMING
+time_clock_tree
+estimate_parasitics -placement
+report_clock_skew -scenes slow
+report_clock_skew -hold -scenes fast
+report_slack "clock tree"
+
+save_stage
