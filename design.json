@@ -66,6 +66,7 @@
       "+test=multipass",
       "+test=two_sweeps",
       "+test=readback",
+      "+test=coefficients",
       "+test=overrun",
       "+test=reset +seed=1",
       "+test=reset +seed=2"

@@ -480,6 +480,49 @@ def case_readback():
     stimulus.end_sweep()
     stimulus.read(CONTROL, STATUS, not_before=stimulus.idle_after_sweep())
     stimulus.read(CONTROL, OUTPUTS)
+
+    # Every field of every table entry, each with its own value
+    fields = ([(SEGMENT, 16 * entry + field) for entry in range(16) for field in range(4)]
+              + [(TAPER, distance) for distance in range(16)]
+              + [(CHANNEL, 16 * channel + field) for channel in range(12) for field in range(2)]
+              + [(RRC, index) for index in range(32)]
+              + [(REGION, 16 * region + field) for region in range(8) for field in range(4)])
+    for space, address in fields:
+        stimulus.config(space, address, rng.getrandbits(16))
+    for space, address in fields:
+        stimulus.read(space, address)
+    return stimulus
+
+
+def case_coefficients():
+    rng = random.Random(1010)
+    stimulus = Stimulus()
+    # Channel 0 reaches point 1023 in the first of two passes
+    stimulus.config(CONTROL, CHANNELS, 4, wait=0)
+    for channel, (start, shift) in enumerate(((992, 1), (40, 0), (512, 2), (900, 1))):
+        stimulus.channel(channel, start, shift)
+    # Limits just above each region's peak, where the exponent decides the outcome
+    for index, limits in enumerate(((0, 100, 22115, 7), (101, 255, 69, 16), (768, 900, 4580, 10),
+                                    (800, 1023, 21049, 8), (240, 780, 6720, 9), (1000, 1023, 1818, 11),
+                                    (17, 17, 17144, 4), (5, 250, 5, 20))):
+        stimulus.region(index, *limits)
+    stimulus.config(CONTROL, REGIONS, 0xFF)
+
+    # Random coefficients on every tap of every branch
+    for tap in range(4):
+        for branch in range(256):
+            stimulus.config(COEFFICIENT, 256 * tap + branch, rng.randrange(-32768, 32768))
+    stimulus.entry(0, gain=0x1000, start=0, first=0, last=255, shift=0)
+    stimulus.entry(1, gain=0x0400, start=768, first=0, last=255, shift=0, peak=1)
+
+    # Moderate noise, then full-scale samples that drive the filter into both clips
+    stimulus.trigger()
+    stimulus.segment(0, wait=8)
+    stimulus.samples(signal(rng, frames(5), [(33.0, 4000)], noise=6000))
+    stimulus.segment(1)
+    stimulus.samples(signal(rng, frames(2), noise=6000))
+    stimulus.samples([pack(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(frames(3))])
+    stimulus.end_sweep()
     return stimulus
 
 
@@ -507,6 +550,7 @@ CASES = {
     "multipass": case_multipass,
     "two_sweeps": case_two_sweeps,
     "readback": case_readback,
+    "coefficients": case_coefficients,
     "short": case_short,
 }
 

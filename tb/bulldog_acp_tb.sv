@@ -18,6 +18,8 @@ module bulldog_acp_tb;
   localparam int DRAIN_BOUND = (256 + 512) * 2 + 200;
   localparam int FLAG_WINDOW = 32;
   localparam int QUIET_CYCLES = 300;
+  localparam int CAPTURE_SETTLE = 400;
+  localparam int CAPTURE_WINDOW = 16;
 
   localparam logic [63:0] STIMULUS_END = '1;
   localparam logic [47:0] BINS_END = '1;
@@ -52,13 +54,18 @@ module bulldog_acp_tb;
   real period_ns;
   logic clk;
   logic scan_clk;
+  bit clk_run = 1'b1;
 
+  // The core clock stops low while clk_run is clear.
   initial begin
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 7.142;
     end
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = clk_run ? ~clk : 1'b0;
+    end
   end
 
   initial begin
@@ -74,6 +81,7 @@ module bulldog_acp_tb;
 
   // DESIGN
   logic rst_n;
+  logic scan_mode;
   logic ddc_valid;
   logic [1:0] ddc_type;
   logic [31:0] ddc_data;
@@ -89,7 +97,7 @@ module bulldog_acp_tb;
     .clk(clk),
     .scan_clk(scan_clk),
     .rst_n(rst_n),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(8'd0),
     .scan_out(scan_out),
@@ -487,7 +495,7 @@ module bulldog_acp_tb;
       return;
     end
 
-    if (scan_out !== 8'd0) begin
+    if (scan_mode === 1'b0 && scan_out !== 8'd0) begin
       miss($sformatf("scan_out %b while scan_mode is low at edge %0d", scan_out, at));
     end
     if ($isunknown(res_valid) || $isunknown(swp_overrun)) begin
@@ -890,6 +898,86 @@ module bulldog_acp_tb;
     step(QUIET_CYCLES);
   endtask
 
+  // SCAN CAPTURE MODE
+  // With scan_mode high and scan_en low every flop takes its functional input, clocked by scan_clk,
+  // and rst_n reaches the flops without the synchronizer. The core clock is stopped, so every word
+  // seen here was made on scan_clk alone. The words are checked at the falling edges of scan_clk.
+  task automatic capture_outputs_quiet(input string what);
+    if (res_valid !== 1'b0 || res_data !== 48'd0 || swp_overrun !== 1'b0) begin
+      miss($sformatf("capture mode, %s: res_valid=%b res_type=%0d res_data=%h swp_overrun=%b",
+                     what, res_valid, res_type, res_data, swp_overrun));
+    end
+  endtask
+
+  task automatic capture_step(input int cycles, input string what);
+    repeat (cycles) begin
+      @(negedge scan_clk);
+      drive_idle();
+      capture_outputs_quiet(what);
+    end
+  endtask
+
+  task automatic capture_read_back(input int space, input int address, input int value);
+    logic [47:0] expected;
+    int found;
+    expected = {16'd0, space[3:0], address[11:0], value[15:0]};
+    @(negedge scan_clk);
+    drive_word(CONFIG, config_word(8, 0, {space[3:0], address[11:0]}));
+    found = 0;
+    for (int i = 0; i < CAPTURE_WINDOW; i++) begin
+      @(negedge scan_clk);
+      drive_idle();
+      if (res_valid === 1'b1) begin
+        found++;
+        if (res_type !== READ_BACK || res_data !== expected) begin
+          miss($sformatf("capture mode: got %s, expected %s", describe(res_type, res_data),
+                         describe(READ_BACK, expected)));
+        end
+      end else if (res_data !== 48'd0 || swp_overrun !== 1'b0) begin
+        capture_outputs_quiet("waiting for a read-back word");
+      end
+    end
+    if (found != 1) begin
+      miss($sformatf("capture mode: %0d read-back words for space %0d address %0h", found, space, address));
+    end
+  endtask
+
+  task automatic run_capture();
+    // core clock stopped low, root clock switched while both clocks are low
+    @(negedge clk);
+    drive_idle();
+    swp_gate = 1'b0;
+    clk_run = 1'b0;
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    $display("scan capture mode from %0.1f ns", $realtime);
+
+    // reset on scan_clk
+    #10;
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) begin
+      @(negedge scan_clk);
+      capture_outputs_quiet("in reset");
+    end
+    #10;
+    rst_n = 1'b1;
+    capture_step(CAPTURE_SETTLE, "after reset");
+
+    // a write and read-backs, including the entry written before the reset
+    @(negedge scan_clk);
+    drive_word(CONFIG, config_word(1, 16'h090, 16'h2468));
+    capture_step(3, "after a write");
+    capture_read_back(1, 16'h090, 16'h2468);
+    capture_read_back(1, 16'h0a0, 16'h1000);
+    capture_read_back(0, 4, 16'h0001);
+
+    // back to the core clock
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    clk_run = 1'b1;
+    $display("scan capture mode left at %0.1f ns", $realtime);
+  endtask
+
   // RESET RUN
   task automatic check_after_reset(input bit accepted_edge);
     if (accepted_edge) begin
@@ -996,11 +1084,25 @@ module bulldog_acp_tb;
     flag_expect = FLAG_LOW;
     check_after_reset(1'b1);
     run_short("in a readout");
+
+    // scan capture mode, which must clear the entry written here, then functional mode again
+    write_register(1, 16'h0a0, 16'h7777);
+    request_read_back(1, 16'h0a0, 16'h7777);
+    wait_streams(200, "read-back before capture mode");
+    step(20);
+    monitor_on = 1'b0;
+    run_capture();
+    apply_reset(RESET_CYCLES);
+    flag_expect = FLAG_LOW;
+    check_after_reset(1'b1);
+    request_read_back(1, 16'h090, 16'h1000);
+    wait_streams(200, "read-back after capture mode");
   endtask
 
   // MAIN
   initial begin
     rst_n = 1'b1;
+    scan_mode = 1'b0;
     ddc_valid = 1'b0;
     ddc_type = 2'd0;
     ddc_data = 32'd0;
