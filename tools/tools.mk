@@ -37,10 +37,11 @@ RUN_SYNTH = $(PINNED) $(SYNTH) tools/synth.tcl
 RUN_UNIT_COUNTS = $(PINNED) $(SYNTH) tools/unit_counts.tcl
 # Layout: one script a stage, settings and paths passed in the environment.
 RUN_PNR   = $(PINNED) $(PNR) -threads $(PNR_THREADS) -exit -no_init
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 RUN_VIEW  = QT_QPA_PLATFORM=offscreen $(PINNED) $(OPENROAD) -threads $(PNR_THREADS) -exit -no_init -no_splash
 RUN_EQUIV = $(PINNED) tools/equiv.sh
 
-export TECH_LEF CELL_LEF CELL_LIB MACRO_LEF MACRO_LIB RC_SCRIPT SIGNOFF_DIR
+export LAYOUT_HOOKS TECH_LEF CELL_LEF CELL_LIB MACRO_LEF MACRO_LIB RC_SCRIPT SIGNOFF_DIR
 export SYNTH SYNTH_THREADS EQUIV EQUIV_THREADS
 
 # SIMULATION
