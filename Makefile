@@ -11,14 +11,14 @@ FLOW_SDC := sdc/flow.sdc
 STAGES   := floorplan scan_swap power_grid global_place scan_stitch detail_place
 LAYOUT   := $(BUILD)/$(REV)
 SETTINGS := flow/settings_$(REV).tcl
-COMMON   := flow/open.tcl flow/settings_a.tcl $(SETTINGS) $(FLOW_SDC) tools/tools.mk
+COMMON   := flow/open.tcl flow/settings_a.tcl $(SETTINGS) $(FLOW_SDC) tools/tools.mk tools/layout_hooks.tcl
 # Revision B is stitched in the chain order of revision A, so that both share one scan netlist.
 SCAN_ORDER := $(if $(filter b,$(REV)),$(BUILD)/a/scan_stitch.chains)
 
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: FORCE handoff handoff-rev ci synth unit-counts $(STAGES) place picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
+.PHONY: FORCE signoff handoff handoff-rev ci synth unit-counts $(STAGES) place picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
 FORCE:
 
 # SYNTHESIS
@@ -115,7 +115,7 @@ ci-flow:
 # GDS, LEF, netlist and SDC of each revision, and a timing model and SPEF for each corner. Each
 # corner is written in a session of its own, from the functional SDC without its driving cells.
 HANDOFF        := $(BUILD)/handoff
-RCX_RULES      ?= $(PLATFORM)/rcx_patterns.rules
+RCX_RULES      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CORNERS        := slow typ fast
 CELL_CORNER_slow  := slow_1p08V_125C
 CELL_CORNER_typ   := typ_1p20V_25C
@@ -160,6 +160,19 @@ early-a early-b: early-%:
 	@$(SIGNOFF) run signoff/bulldog_$*.toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/detail_place.def \
 	  --out $(SIGNOFF_OUT)/ci_early_$*
 
+# WHOLE SIGN-OFF
+# Both revisions to GDS, then the sign-off command on each, one at a time, then the project's own
+# checks on the final layouts. Every step runs, and the target fails if any of them failed.
+signoff:
+	@$(MAKE) --no-print-directory REV=a route
+	@$(MAKE) --no-print-directory REV=b route
+	@status=0; \
+	for rev in a b; do \
+	  $(SIGNOFF) run signoff/bulldog_$$rev.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory project-checks CHECK_STAGE=final || status=1; \
+	exit $$status
+
 # CI
 CI_STEPS := model-check function-check ci-flow test-check-floorplan check-floorplan-a check-floorplan-b \
             early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks
@@ -182,7 +195,7 @@ ci:
 FAST_LIB     := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                 $(foreach m,$(MACROS),$(call view,lib,$(m)_fast_1p32V_m55C.lib))
 CORNER_VIEWS := flow/corners.tcl $(FAST_LIB)
-ROUTE_STAGES := cts cts_repair global_route detail_route final
+ROUTE_STAGES := cts cts_repair global_route detail_route eco final
 export FAST_LIB RCX_RULES
 
 .PHONY: $(ROUTE_STAGES) route gds
@@ -205,7 +218,8 @@ $(eval $(call route_rules,cts,$(LAYOUT)/detail_place.odb))
 $(eval $(call route_rules,cts_repair,$(LAYOUT)/cts.odb))
 $(eval $(call route_rules,global_route,$(LAYOUT)/cts_repair.odb))
 $(eval $(call route_rules,detail_route,$(LAYOUT)/global_route.odb))
-$(eval $(call route_rules,final,$(LAYOUT)/detail_route.odb))
+$(eval $(call route_rules,eco,$(LAYOUT)/detail_route.odb))
+$(eval $(call route_rules,final,$(LAYOUT)/eco.odb))
 
 # GDS
 # The drawn cells and SRAMs of the kit take the place of their abstracts in the final DEF.

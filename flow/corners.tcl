@@ -31,9 +31,37 @@ proc report_slack {stage} {
     $stage $setup $total $hold_slow $hold_fast]
 }
 
-# The timer takes the extracted wires through a SPEF file.
+# The timer takes the extracted wires through a SPEF file. Sign-off extracts with the kit's rules and
+# takes 12% more capacitance at the slow corner and 12% less at the fast one, so each scene reads its
+# own copy with the capacitance unit scaled that way, and the repairs see the loads that sign-off sees.
 proc extract_wires {} {
+  global rc_spread
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(STAGE_OUT).spef
-  read_spef $::env(STAGE_OUT).spef
+  set input [open $::env(STAGE_OUT).spef]
+  set text [read $input]
+  close $input
+  foreach {scene scale} $rc_spread {
+    set scaled $text
+    regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled
+    set output [open $::env(STAGE_OUT).$scene.spef w]
+    puts -nonewline $output $scaled
+    close $output
+    read_spef -corner $scene $::env(STAGE_OUT).$scene.spef
+  }
+}
+
+# Detailed routing on the signal layers, returning the count of violations that the router leaves.
+proc route_and_count {} {
+  global signal_layers route_iterations
+  lassign [split $signal_layers -] bottom top
+  detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  set count 0
+  if {[file exists $::env(STAGE_OUT).drc.rpt]} {
+    set report [open $::env(STAGE_OUT).drc.rpt]
+    set count [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
+  return $count
 }

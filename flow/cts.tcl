@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  {*}[tree_limits $clock_max_skew $clock_max_slew]
 report_cts
 
 # RESET AND SCAN ENABLE TREES

@@ -2,20 +2,6 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 time_clock_tree
 
-proc route_and_count {} {
-  global signal_layers route_iterations
-  lassign [split $signal_layers -] bottom top
-  detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter $route_iterations \
-    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-  set count 0
-  if {[file exists $::env(STAGE_OUT).drc.rpt]} {
-    set report [open $::env(STAGE_OUT).drc.rpt]
-    set count [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
-  }
-  return $count
-}
-
 # DETAILED ROUTING
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {

@@ -1,4 +1,5 @@
 source $::env(SETTINGS)
+source $::env(LAYOUT_HOOKS)
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)

@@ -89,12 +89,15 @@ set tree_buffers sg13g2_buf_*
 set tree_inverters sg13g2_inv_*
 
 # TIMING REPAIR
-# Sign-off extracts with maximum RC, and it read up to 0.35 ns less setup slack and 12 % more slew than the flow.
+# Sign-off extracts with maximum RC, and it read up to 0.35 ns less setup slack and 12 % more slew and load than the flow.
 set setup_margin 0.4
 set slew_margin 20             ;# percent of each slew limit
-set cap_margin 10              ;# percent of each capacitance limit
+set cap_margin 20              ;# percent of each capacitance limit
 set hold_margin 0.03
 set sram_hold_margin 0.1       ;# extra hold uncertainty at the SRAM clock pins
+
+# PARASITICS
+set rc_spread {slow 1.12 fast 0.88}   ;# capacitance scale of each scene's extraction
 
 # GLOBAL ROUTING
 # Capacity held back by layer, most on the lower layers where the pins crowd. Metal1 carries the rails.
@@ -104,6 +107,9 @@ set antenna_diode sg13g2_antennanp
 
 # DETAILED ROUTING
 set route_iterations 64
+
+# ECO
+set eco_setup_margin 0.1       ;# setup slack that the last repair on extracted wires aims for
 
 # FILL
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
