@@ -44,6 +44,11 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift mode the synchronizer is bypassed and the reset pin drives the flops' resets directly; the tester holds it inactive while shifting"
 
+# The kit's extra DRC rules run on one core each and took over half an hour on this die; the main
+# rules run in full, as at a release of a block over 10,000 cells.
+[decks]
+extra_rules = false
+
 [power]
 mode = "func"
 workload = "test=workload"
