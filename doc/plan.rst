@@ -275,6 +275,13 @@ core and are the block's supply pins. Metal5 straps 2 um wide at a 20 um pitch c
 reach its Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Nothing is drawn on TopMetal2. TopMetal1
 straps stand 10 um apart, over the 5 um that wide TopMetal lines running side by side need.
 
+The static drop of 3% per rail is shared between the block and the chip grid that feeds its straps,
+since the two drops add. We give the block 1.5% and leave 1.5% to the chip. The sign-off limit is
+the specification's 3%, which a configuration cannot narrow, so the block's share is read from the
+figure. Sign-off measured
+0.12% (1.4 mV) in revision A at 93.8 mW on the sustained workload, with the supplies ideal at the
+17 VDD and 16 VSS strap pins (run 6), so the 150 um strap pitch needs no change.
+
 Scan
 ----
 
@@ -282,3 +289,43 @@ Every flop is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan and stitched 
 global placement into eight chains of 1,137 or 1,138 flops (run 4), from ``scan_in`` to the gated
 ``scan_out`` pins. No chain ends on the reset synchronizer's first stage. Revision B reuses revision
 A's chain order, so both revisions have one scan netlist.
+
+Clock tree
+----------
+
+One tree runs from the root mux's output to the three clock gates, 9,102 flops and the clock pins
+of the ten SRAMs, in clusters of at most 8 sinks (the kit's fanout limit holds on clock nets too).
+We build it to these budgets at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - budget
+     - reason
+   * - arrival spread at the flops
+     - 0.30 ns
+     - sign-off holds port registers within 2% of the period (0.14 ns) of the mean, and the
+       tree builder is bounded at 0.15 ns
+   * - arrival spread with the SRAMs
+     - 0.35 ns
+     - SRAM clock pins may sit up to 3% of the period from the mean
+   * - insertion delay
+     - 2.5 ns
+     - the west and east budgets count from the mean arrival, so insertion costs no port budget,
+       but the reset's 7 ns bound includes it
+   * - clock-pin slew
+     - 150 ps at typical
+     - sign-off's limit; the tree is built to 150 ps at the slow corner
+
+``scan_en`` and the synchronized reset get trees of their own, built like a clock's, in place of the
+buffer chains that placement repair leaves on them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 549f474: nothing under ``rtl/`` has changed since. From the frozen
+netlist (63,814 cells, 1.084 mm² of cells with scan flops) the utilization definition gives a die of
+2,509.92 x 1,254.96 um (3.150 mm²) in revision A and 2,509.92 x 1,168.02 um (2.932 mm²) in
+revision B. Every later RTL change needs a reason from a report, a review or a failing test.

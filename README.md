@@ -8,32 +8,42 @@ correction, channel powers and emission-mask results. It is one flat block of ab
 ten SRAM macros, built in two outlines from one netlist: revision A, and revision B with a strip of
 7% of the height given to the north neighbour.
 
-![Revision A after detailed placement](runs/bulldog_a_placed.png)
+![Revision A, routed](runs/bulldog_a_routed.png)
 
-Revision A after detailed placement (run 4): SRAM rows along the south and north edges, the
-back-to-back trace banks through the middle, TopMetal1 straps across the core.
+Revision A after routing (run 6): SRAM rows along the south and north edges, the back-to-back trace
+banks through the middle, TopMetal1 supply straps across the core.
 
 ## Status
 
-**Not signed off.** The design is placed in both revisions with positive setup slack at placement;
-clock tree, routing, GDS and the whole sign-off run are not done yet. Figures below come from commit
-794f45c (runs 4 in runs/runs.rst) and the bench run on that commit.
+**Not signed off.** Both revisions are routed to GDS from one scan-inserted netlist, and the
+sign-off command passes every check on both but one: the mutants catch 25 of 30 over all modules
+against a bar of 26 (listed in `signoff/pending`), so revision B's verdict is SIGNOFF OPEN and
+revision A's run 6 is SIGNOFF FAIL on its missing `runs/signoff.csv` row, which run 7 records. The
+RTL is frozen at commit 549f474. Figures below come from the whole sign-off runs on commit d76a34b
+(runs 6 and 7 in `runs/runs.rst`) and the project's own checks on the same layouts.
 
-| target (specification) | limit | measured | where |
-|---|---|---|---|
-| frame latency, last sample to bin 0 | at most 40 cycles, fixed | 31 cycles on every frame | bench, `bench_frame_latency` |
-| throughput | one frame every 512 cycles | 512 | bench, `bench_frame_cycles` |
-| readout pass | about 1,100 cycles | 1,035 | bench, `bench_readout_cycles` |
-| clock | 7.142 ns, slow corner, 0.21 ns uncertainty, 5% derate | +0.754 ns (A), +0.721 ns (B) at placement | runs/r04_macro_registers.rst |
-| hold, fast corner, 50 ps | met | not measured yet | |
-| utilization | 49% (A), about 55% (B) | 48.86% (A), 54.14% (B) | runs/r04_macro_registers.rst |
-| outline | twice as wide as tall | 2,509.9 x 1,255.0 um (A), 2,509.9 x 1,168.0 um (B) | floorplan stage |
-| cells | about 33,000 (estimate), sign-off ceiling 66,000 | 63,814 synthesized, LANES = 2 | doc/plan.rst, Size |
-| static IR drop | 3% per rail | not measured yet | |
-| west, east, south pins in A and B | unmoved | unmoved, 90 pins compared | `make compare-pins` |
-| DRC, LVS | clean | not run yet | |
+| target (specification) | limit | revision A | revision B | from |
+|---|---|---|---|---|
+| frame latency, last sample to bin 0 | at most 40 cycles, fixed | 31 on every frame | 31 | `bench_frame_latency` |
+| throughput | one frame every 512 cycles | 512 | 512 | `bench_frame_cycles` |
+| readout pass | about 1,100 cycles | 1,035 | 1,035 | `bench_readout_cycles` |
+| setup, 7.142 ns, slow corner, 0.21 ns, 5% OCV | at least 0 | +0.282 ns | +0.238 ns | sign-off `slack` |
+| hold, 50 ps, fast corner (worst corner) | at least 0 | +0.103 ns | +0.064 ns | sign-off `slack` |
+| port budgets (west 2.9, east 3.2, south 3.6 ns) | met | met | met | sign-off `sdc`, `slack` |
+| static IR drop | 3% per rail | 0.12% | 0.16% | sign-off `ir` |
+| DRC (main rules), LVS | clean | 0, clean | 0, clean | sign-off `drc`, `lvs` |
+| utilization | 49% (A), about 55% (B) | 48.85% | 54.14% | `make utilization` |
+| outline, twice as wide as tall (B: 7% strip off the north) | | 2,509.9 x 1,255.0 um | 2,509.9 x 1,168.0 um | floorplan stage |
+| west, east, south pins of B against A | unmoved | | 90 compared, none moved | `make compare-pins` |
+| clock arrival spread at the flops | 0.30 ns (plan) | 0.179 ns | 0.260 ns | `make clock-skew` |
+| cells | about 33,000 (estimate) | 63,804 synthesized, LANES = 2 | same netlist | sign-off `size` |
+| power, sustained workload | | 93.8 mW | 95.3 mW | sign-off `power` |
 
-Open items stand in `signoff/pending` once the whole sign-off has run.
+What is not covered: the kit's extra DRC rules and density were not run (the configuration runs the
+main rules, as a release of a block this size does); the SRAMs are black boxes in DRC and LVS; the
+sign-off `rtl` check rests on 20,000 random cycles for 609 of 29,977 compare points in the twiddle
+multipliers; the lock comparison runs only where the locked limits sit beside the checkout, as in CI.
+The hand-off views (`make handoff`) are built but not accepted by the north neighbour's owner.
 
 ## Layout of the repository
 
@@ -70,5 +80,8 @@ scan stitching with the equivalence proof against the RTL, the floorplan checks 
 (with their failing case), the early sign-off of both placed revisions, and the project's own checks
 (scan shift, reset from unknown, pin comparison, with their failing cases).
 
-Other targets: `make synth`, `make place REV=a|b`, `make picture REV=a|b`, `make unit-counts`,
+Other targets: `make synth`, `make place REV=a|b`, `make route REV=a|b` (to GDS, ECO included),
+`make signoff` (both revisions from a clean checkout, the sign-off command on each, then the
+project's checks on the routed layouts), `make handoff` (GDS, LEF, netlist, SDC, and Liberty and SPEF
+for the slow, typical and fast corners of each revision), `make picture REV=a|b`, `make unit-counts`,
 `make project-checks`. Build results go to `build/`, which each checkout creates afresh.
