@@ -1,5 +1,5 @@
-Run 7: whole sign-off of revision B, and the recorded figures
-=============================================================
+Runs 7 and 8: whole sign-off of revision B, and both revisions recorded
+=======================================================================
 
 Commit d76a34b, revision B's layout of run 6, ``signoff run signoff/bulldog_b.toml --record``
 (8 cores, 33 minutes). Every check that ran passed except the mutants, which stand open in
@@ -56,3 +56,13 @@ signoff/pending::
 Revision B's tighter bands cost 21% more wire and 44 ps of setup slack, and its port registers spread
 further around the mean clock arrival, still inside sign-off's bound. The lock check was not applicable
 in these runs, which ran from a work tree without the locked limits beside it; CI runs it.
+
+Run 8 repeated revision A's whole sign-off on the same layout with ``--record`` (31 minutes). Its
+figures equal run 6's, and its verdict is the same as revision B's::
+
+   OPEN  mutants      1 of 2 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bulldog_a (not signed off): 27 passed; open: mutants
+
+The mutant draw depends on the time each analysis gets: in a CI trial on a loaded machine the same
+draw caught 24 of 30, with one mutant fewer set aside.

@@ -119,9 +119,20 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      - 0
      - 63,804, 1.174
      - r06, r07
+   * - 8
+     - d76a34b
+     - A
+     - whole sign-off, recorded
+     - +0.282
+     - 0
+     - +0.103
+     - 0 (1,827 adj.)
+     - 0
+     - 63,804, 1.165
+     - r07
 
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
-repair, which sets the outline, except for runs 6 and 7, where it is the routed cell area that
+repair, which sets the outline, except for runs 6 to 8, where it is the routed cell area that
 sign-off reports. From run 6 on, slack is sign-off's, with extracted parasitics, at the worst corner
 and mode, and overflow counts gcell edges over their real track count, with the tracks over the
 capacity held back by the layer adjustments in brackets.

@@ -17,10 +17,10 @@ banks through the middle, TopMetal1 supply straps across the core.
 
 **Not signed off.** Both revisions are routed to GDS from one scan-inserted netlist, and the
 sign-off command passes every check on both but one: the mutants catch 25 of 30 over all modules
-against a bar of 26 (listed in `signoff/pending`), so revision B's verdict is SIGNOFF OPEN and
-revision A's run 6 is SIGNOFF FAIL on its missing `runs/signoff.csv` row, which run 7 records. The
-RTL is frozen at commit 549f474. Figures below come from the whole sign-off runs on commit d76a34b
-(runs 6 and 7 in `runs/runs.rst`) and the project's own checks on the same layouts.
+against a bar of 26, which stands in `signoff/pending`. Both revisions' verdict is SIGNOFF OPEN
+(runs 7 and 8), so the design is not signed off. The RTL is frozen at commit 549f474. Figures below
+come from the whole sign-off runs on commit d76a34b (runs 6 to 8 in `runs/runs.rst`, recorded in
+`runs/signoff.csv`) and the project's own checks on the same layouts.
 
 | target (specification) | limit | revision A | revision B | from |
 |---|---|---|---|---|
