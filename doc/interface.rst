@@ -6,7 +6,7 @@ Bulldog-ACP takes complex samples from the down-converter on the west edge, filt
 tuned segments into a 1,024-point trace, and after each sweep reads the trace out with noise-floor
 correction, channel powers and emission-mask results on the east edge. This document gives what is
 seen at the ports and in the configuration registers, to the bit and to the cycle where the design
-fixes it. Internal structure is in the plan (doc/plan.rst).
+fixes it. Internal structure is in the design plan.
 
 Every input is sampled on the rising edge of ``clk`` and every output changes just after it. A word
 "at edge *t*" is one whose pins are sampled at rising edge *t*.

@@ -10,7 +10,7 @@ single-port memory gets one read and one write in each sample period.
 
 The block is flat. It is implemented twice from the same scan-inserted netlist, as revision A and
 revision B, which differ only in outline and macro placement. What is seen at the ports and
-registers is specified in doc/interface.rst. This document covers how the design meets it.
+registers is specified in the interface specification. This document covers how the design meets it.
 
 Units
 -----
@@ -215,7 +215,7 @@ Size
 ----
 
 The plan estimated about 36,000 cells at four lanes. The first synthesis counted 68,998 cells
-(runs/r01_first_placement.rst): the FFT took 20,800 cells against 10,000, mostly the register delay
+(run 1 of the run records): the FFT took 20,800 cells against 10,000, mostly the register delay
 lines of stages 3 to 8 and the twiddle multipliers, the configuration tables 10,300 against 3,000,
 and the readout 19,500 against 12,000. Each integration lane costs about 3,650 cells. We set
 ``LANES`` = 2, the legal value nearest 33,000 cells, which gave 61,045 cells in run 2. Twelve channels
