@@ -89,3 +89,7 @@ max = 1100
 [[goal]]
 figure = "bench_frame_latency"
 max = 40
+
+[[goal]]
+figure = "die_area_um2"
+max = 2932000
