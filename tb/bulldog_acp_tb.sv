@@ -488,9 +488,9 @@ module bulldog_acp_tb;
   // A word that the pins carry at this falling edge is sampled at the next rising edge.
   task automatic observe(input int at);
     if (in_reset) begin
-      if (res_valid !== 1'b0 || res_data !== 48'd0 || swp_overrun !== 1'b0) begin
-        miss($sformatf("outputs not low during reset: res_valid=%b res_data=%h swp_overrun=%b",
-                       res_valid, res_data, swp_overrun));
+      if (res_valid !== 1'b0 || res_type !== 3'd0 || res_data !== 48'd0 || swp_overrun !== 1'b0) begin
+        miss($sformatf("outputs not low during reset: res_valid=%b res_type=%0d res_data=%h swp_overrun=%b",
+                       res_valid, res_type, res_data, swp_overrun));
       end
       return;
     end
@@ -511,6 +511,9 @@ module bulldog_acp_tb;
     if (res_valid !== 1'b1) begin
       if (res_data !== 48'd0) begin
         miss($sformatf("res_data %h while res_valid is low at edge %0d", res_data, at));
+      end
+      if (res_type !== 3'd0) begin
+        miss($sformatf("res_type %0d while res_valid is low at edge %0d", res_type, at));
       end
     end else begin
       case (res_type)
@@ -643,9 +646,9 @@ module bulldog_acp_tb;
     monitor_on = 1'b1;
     drop_in_flight();
     #(period_ns / 8.0);
-    if (res_valid !== 1'b0 || res_data !== 48'd0 || swp_overrun !== 1'b0) begin
-      miss($sformatf("outputs not cleared by reset assertion: res_valid=%b res_data=%h swp_overrun=%b",
-                     res_valid, res_data, swp_overrun));
+    if (res_valid !== 1'b0 || res_type !== 3'd0 || res_data !== 48'd0 || swp_overrun !== 1'b0) begin
+      miss($sformatf("outputs not cleared by reset assertion: res_valid=%b res_type=%0d res_data=%h swp_overrun=%b",
+                     res_valid, res_type, res_data, swp_overrun));
     end
     repeat (cycles) @(negedge clk);
     #(period_ns / 4.0);
@@ -903,7 +906,7 @@ module bulldog_acp_tb;
   // and rst_n reaches the flops without the synchronizer. The core clock is stopped, so every word
   // seen here was made on scan_clk alone. The words are checked at the falling edges of scan_clk.
   task automatic capture_outputs_quiet(input string what);
-    if (res_valid !== 1'b0 || res_data !== 48'd0 || swp_overrun !== 1'b0) begin
+    if (res_valid !== 1'b0 || res_type !== 3'd0 || res_data !== 48'd0 || swp_overrun !== 1'b0) begin
       miss($sformatf("capture mode, %s: res_valid=%b res_type=%0d res_data=%h swp_overrun=%b",
                      what, res_valid, res_type, res_data, swp_overrun));
     end
