@@ -125,3 +125,32 @@ test-top-metal:
 	  '2 shapes on TopMetal2' 'TopMetal1 lines 4.000 um apart' 'TopMetal2 lines 3.000 um apart' 'FAIL top metal')
 
 test-project-checks: test-scan-shift test-reset-x test-compare-pins test-utilization test-clock-skew test-top-metal
+
+# HAND-OFF VIEWS
+# LEF, SDC and timing models of both revisions against the routed layouts and the timer, one timer
+# session a revision and corner.
+VIEWS_OUT   ?= $(CHECKS_OUT)/views
+corner_libs  = $(subst slow_1p08V_125C,$(CELL_CORNER_$(1)),$(CELL_LIB)) \
+               $(foreach m,$(MACROS),$(call view,lib,$(m)_$(MACRO_CORNER_$(1)).lib))
+
+.PHONY: check-views test-check-views
+
+check-views:
+	@echo "hand-off views, $(HANDOFF)"
+	@$(PYTHON) scripts/check_views --views $(HANDOFF) --layouts $(BUILD) --settings flow/settings_a.tcl \
+	  --corners $(CORNERS) $(foreach corner,$(CORNERS),--libraries $(corner) "$(strip $(call corner_libs,$(corner)))") \
+	  --timer "$(RUN_PNR) flow/check_views.tcl" --log $(VIEWS_OUT)
+
+test-check-views:
+	$(call expect_failure,bad_views,$(PYTHON) scripts/check_views --views $(CASES)/bad_views --layouts $(CASES)/bad_views \
+	  --settings $(CASES)/bad_views/settings.tcl --corners slow --timer-logs $(CASES)/bad_views/timer \
+	  --log $(CHECKS_OUT)/cases/bad_views,\
+	  'FAIL a views: no $(CASES)/bad_views/bulldog_acp_a.gds' \
+	  'FAIL a lef: north pin scan_in on TopMetal2' 'FAIL a lef: pin scan_in has a shape on TopMetal2' \
+	  'FAIL a lef: obstruction has a shape on TopMetal2' 'FAIL a lef: west pin ddc_data[1] on Metal4' \
+	  'FAIL b lef against a: west pin ddc_data[0] moved from Metal3' \
+	  'FAIL a sdc: line 5 reads another file' 'FAIL a sdc: line 6 calls set' 'FAIL a sdc: line 7 takes the Tcl variable' \
+	  'FAIL a sdc: line 13 calls expr inside brackets' \
+	  'FAIL a slow: reading the SDC: [WARNING] port' 'FAIL a slow: net of input3/X has no parasitics' \
+	  'FAIL a slow: port swp_trigger is no pin of the model' 'FAIL a slow: res_valid late rise: model 4.0950 ns' \
+	  'FAIL views:')
