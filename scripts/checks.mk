@@ -11,6 +11,8 @@ ROUTED_GDS     ?= $(LAYOUT)/$(ROUTED_STAGE).gds
 ROUTED_SPEF    ?=
 RCX_RULES      := $(PLATFORM)/rcx_patterns.rules
 CLOCK_MODES    := func:clk shift:scan_clk
+# The plan's clock-tree budgets at the slow corner, in ns.
+CLOCK_BUDGETS  := SPREAD_BUDGET=0.30 MACRO_SPREAD_BUDGET=0.35 INSERTION_BUDGET=2.5
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CASES          := tests/cases
 
@@ -49,7 +51,7 @@ clock-skew:
 	@for pair in $(CLOCK_MODES); do \
 	  mode=$${pair%%:*}; clock=$${pair##*:}; \
 	  echo "clock skew, revision $(REV), $$clock in $$mode"; \
-	  LAYOUT_DEF=$(ROUTED_DEF) MODE_SDC=sdc/$$mode.sdc CLOCK=$$clock SPEF=$(ROUTED_SPEF) RCX_RULES=$(RCX_RULES) \
+	  $(CLOCK_BUDGETS) LAYOUT_DEF=$(ROUTED_DEF) MODE_SDC=sdc/$$mode.sdc CLOCK=$$clock SPEF=$(ROUTED_SPEF) RCX_RULES=$(RCX_RULES) \
 	    SPEF_OUT=$(CHECKS_OUT)/$(REV)/clock_skew.spef $(RUN_PNR) scripts/clock_skew.tcl \
 	    > $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log 2>&1; status=$$?; \
 	  grep -E "^(insertion|skew|pass|FAIL)" $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log; \
@@ -114,6 +116,10 @@ test-clock-skew:
 	$(call expect_failure,unrouted_layout,LAYOUT_DEF=$(CASES)/sparse_layout/layout.def MODE_SDC=$(CASES)/sparse_layout/clock.sdc \
 	  CLOCK=clk RCX_RULES=$(RCX_RULES) SPEF_OUT=$(CHECKS_OUT)/cases/clock_skew.spef $(RUN_PNR) scripts/clock_skew.tcl,\
 	  'holds no routed net' 'FAIL clock skew')
+	$(call expect_failure,tight_clock_budget,SPREAD_BUDGET=0.30 MACRO_SPREAD_BUDGET=0.35 INSERTION_BUDGET=0.0 PLACED_ONLY=1 \
+	  LAYOUT_DEF=$(CASES)/sparse_layout/layout.def MODE_SDC=$(CASES)/sparse_layout/clock.sdc \
+	  CLOCK=clk RCX_RULES=$(RCX_RULES) SPEF_OUT=$(CHECKS_OUT)/cases/clock_skew.spef $(RUN_PNR) scripts/clock_skew.tcl,\
+	  'FAIL clock skew: latest arrival')
 
 test-top-metal:
 	@mkdir -p $(CHECKS_OUT)/cases

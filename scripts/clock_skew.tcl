@@ -118,4 +118,24 @@ puts [format "skew: arrival spread %.3f ns at the flops, %.3f ns with macros, fr
 # A clock gate's enable check counts as a pair too, and the gate sits near the root, so the worst pair often ends there.
 puts [format "skew: worst setup skew %.3f ns from %s to %s, uncertainty and CRPR included" $setup_skew $setup_source $setup_target]
 puts [format "skew: worst hold skew %.3f ns from %s to %s" $hold_skew $hold_source $hold_target]
+
+# BUDGETS
+set measured [dict create \
+  SPREAD_BUDGET [list "arrival spread at the flops" [expr {$flop_last - $flop_first}]] \
+  MACRO_SPREAD_BUDGET [list "arrival spread with the macros" [expr {[lindex $latest 1] - [lindex $earliest 1]}]] \
+  INSERTION_BUDGET [list "latest arrival" [lindex $latest 1]]]
+set over 0
+dict for {name figure} $measured {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    fail "no budget $name"
+  }
+  lassign $figure what value
+  if {$value > $::env($name)} {
+    puts [format "FAIL clock skew: %s %.3f ns over the budget of %.3f ns" $what $value $::env($name)]
+    incr over
+  }
+}
+if {$over} {
+  exit 1
+}
 puts "pass clock skew: $::env(CLOCK) in [file tail $::env(MODE_SDC)], $source"
