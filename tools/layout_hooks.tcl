@@ -7,6 +7,6 @@ proc tree_limits {skew slew} {
 
 # Evens out a routed clock tree against extracted wires, and routes the change.
 proc even_routed_tree {skew slew rules rounds} {
-  repair_clock_tree -max_skew $skew -max_slew $slew -judge_by skew -rounds $rounds \
+  repair_clock_tree -max_skew $skew -max_slew $slew -rounds $rounds \
     -extract_args [list -ext_model_file $rules]
 }
