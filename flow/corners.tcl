@@ -6,6 +6,7 @@ foreach lib $::env(FAST_LIB) {
 define_scene slow -liberty [concat [list $::env(CELL_LIB)] $::env(MACRO_LIB)]
 define_scene fast -liberty $::env(FAST_LIB)
 source $::env(RC_SCRIPT)
+source [file join [file dirname [info script]] cut_resistance.tcl]
 
 # PORT BUDGETS
 # Port delays count from the mean clock arrival, so the constraints are read again once the tree stands.
@@ -36,7 +37,9 @@ proc report_slack {stage} {
 # own copy with the capacitance unit scaled that way, and the repairs see the loads that sign-off sees.
 proc extract_wires {} {
   global rc_spread
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  with_lef_cuts {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
   write_spef $::env(STAGE_OUT).spef
   set input [open $::env(STAGE_OUT).spef]
   set text [read $input]

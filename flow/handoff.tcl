@@ -7,7 +7,10 @@ set out $::env(HANDOFF_DIR)/${top}_$::env(REVISION)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source [file join [file dirname [info script]] cut_resistance.tcl]
+with_lef_cuts {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 write_spef ${out}_$corner.spef
 read_spef ${out}_$corner.spef
 

@@ -46,7 +46,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set source "parasitics from [file tail $::env(SPEF)]"
 } elseif {$routed} {
   # Timing reads the extracted parasitics only from a SPEF, so they take a round trip through one.
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
+  with_lef_cuts {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
   write_spef $::env(SPEF_OUT)
   read_spef $::env(SPEF_OUT)
   set source "parasitics extracted from $routed routed nets"
