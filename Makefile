@@ -18,7 +18,7 @@ SCAN_ORDER := $(if $(filter b,$(REV)),$(BUILD)/a/scan_stitch.chains)
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: FORCE signoff handoff handoff-rev ci synth unit-counts $(STAGES) place picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
+.PHONY: FORCE signoff release handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
 FORCE:
 
 # SYNTHESIS
@@ -61,9 +61,18 @@ endef
 $(eval $(call stage_rules,floorplan,$(NETLIST)))
 $(eval $(call stage_rules,scan_swap,$(LAYOUT)/floorplan.odb))
 $(eval $(call stage_rules,power_grid,$(LAYOUT)/scan_swap.odb))
+ifeq ($(REV),b)
+# Revision B takes revision A's chains, which are fixed before it is placed. They are stitched ahead of
+# global placement, so that the placer sees the scan wires; stitched after it, on a placement that
+# never saw them, they ran across the die and cost B 15% more wire than A.
+$(eval $(call stage_rules,scan_stitch,$(LAYOUT)/power_grid.odb,$(SCAN_ORDER)))
+$(eval $(call stage_rules,global_place,$(LAYOUT)/scan_stitch.odb))
+$(eval $(call stage_rules,detail_place,$(LAYOUT)/global_place.odb))
+else
 $(eval $(call stage_rules,global_place,$(LAYOUT)/power_grid.odb))
 $(eval $(call stage_rules,scan_stitch,$(LAYOUT)/global_place.odb,$(SCAN_ORDER)))
 $(eval $(call stage_rules,detail_place,$(LAYOUT)/scan_stitch.odb))
+endif
 
 place: detail_place
 
@@ -81,6 +90,12 @@ $(LAYOUT)/$(TOP).png: $(LAYOUT)/picture.sha
 	  || { tail -20 $(LAYOUT)/picture.log; exit 1; }
 
 picture: $(LAYOUT)/$(TOP).png
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.odb flow/picture.tcl
+	@DEF_FILE=$(LAYOUT)/final.def IMAGE=$@ $(RUN_VIEW) flow/picture.tcl > $(LAYOUT)/final_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/final_picture.log; exit 1; }
+
+routed-picture: $(LAYOUT)/final.png
 
 # CHECKS
 check-floorplan: $(LAYOUT)/detail_place.odb
@@ -142,6 +157,7 @@ handoff-rev: $(addprefix handoff-corner-,$(CORNERS))
 handoff:
 	@$(MAKE) --no-print-directory REV=a handoff-rev
 	@$(MAKE) --no-print-directory REV=b handoff-rev
+	@$(MAKE) --no-print-directory check-views
 
 # SIGN-OFF
 SIGNOFF       := signoff
@@ -161,21 +177,31 @@ early-a early-b: early-%:
 	  --out $(SIGNOFF_OUT)/ci_early_$*
 
 # WHOLE SIGN-OFF
-# Both revisions to GDS, then the sign-off command on each, one at a time, then the project's own
-# checks on the final layouts. Every step runs, and the target fails if any of them failed.
+# Both revisions to GDS, then the sign-off command on each, one at a time, with its figures written to
+# runs/signoff.csv, then the project's own checks on the final layouts. Every step runs, and the target
+# fails if any of them failed.
 signoff:
 	@$(MAKE) --no-print-directory REV=a route
 	@$(MAKE) --no-print-directory REV=b route
 	@status=0; \
 	for rev in a b; do \
-	  $(SIGNOFF) run signoff/bulldog_$$rev.toml -j $(SIGNOFF_CORES) || status=1; \
+	  $(SIGNOFF) run signoff/bulldog_$$rev.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	done; \
 	$(MAKE) --no-print-directory project-checks CHECK_STAGE=final || status=1; \
 	exit $$status
 
+# RELEASE
+# The release bars on both revisions' layouts of record, each run in a folder of its own.
+release:
+	@status=0; \
+	for rev in a b; do \
+	  $(SIGNOFF) run signoff/bulldog_$$rev.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_$$rev || status=1; \
+	done; \
+	exit $$status
+
 # CI
 CI_STEPS := model-check function-check ci-flow test-check-floorplan check-floorplan-a check-floorplan-b \
-            early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks
+            early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks test-check-views
 
 scan-shift-a scan-shift-b: scan-shift-%:
 	@$(MAKE) --no-print-directory REV=$* scan-shift
@@ -194,8 +220,8 @@ ci:
 # These stages time the slow and the fast corner together, so the fast views join their stamps.
 FAST_LIB     := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                 $(foreach m,$(MACROS),$(call view,lib,$(m)_fast_1p32V_m55C.lib))
-CORNER_VIEWS := flow/corners.tcl $(FAST_LIB)
-ROUTE_STAGES := cts cts_repair global_route detail_route eco final
+CORNER_VIEWS := flow/corners.tcl flow/cut_resistance.tcl $(FAST_LIB)
+ROUTE_STAGES := cts cts_repair global_route detail_route tree_eco eco final
 export FAST_LIB RCX_RULES
 
 .PHONY: $(ROUTE_STAGES) route gds
@@ -218,7 +244,8 @@ $(eval $(call route_rules,cts,$(LAYOUT)/detail_place.odb))
 $(eval $(call route_rules,cts_repair,$(LAYOUT)/cts.odb))
 $(eval $(call route_rules,global_route,$(LAYOUT)/cts_repair.odb))
 $(eval $(call route_rules,detail_route,$(LAYOUT)/global_route.odb))
-$(eval $(call route_rules,eco,$(LAYOUT)/detail_route.odb))
+$(eval $(call route_rules,tree_eco,$(LAYOUT)/detail_route.odb))
+$(eval $(call route_rules,eco,$(LAYOUT)/tree_eco.odb))
 $(eval $(call route_rules,final,$(LAYOUT)/eco.odb))
 
 # GDS

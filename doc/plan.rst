@@ -311,13 +311,19 @@ We build it to these budgets at the slow corner:
    * - arrival spread with the SRAMs
      - 0.35 ns
      - SRAM clock pins may sit up to 3% of the period from the mean
-   * - insertion delay
+   * - insertion delay, functional mode
      - 2.5 ns
      - the west and east budgets count from the mean arrival, so insertion costs no port budget,
        but the reset's 7 ns bound includes it
+   * - insertion delay, scan shift mode
+     - 5.0 ns
+     - no reset bound applies while shifting, and the scan clock's period is 40 ns
    * - clock-pin slew
      - 150 ps at typical
      - sign-off's limit; the tree is built to 150 ps at the slow corner
+
+``make clock-skew`` holds each routed layout to these budgets, latest arrival against insertion,
+with parasitics extracted as sign-off extracts them.
 
 ``scan_en`` and the synchronized reset get trees of their own, built like a clock's, in place of the
 buffer chains that placement repair leaves on them.
@@ -329,3 +335,87 @@ The RTL is frozen at commit 549f474: nothing under ``rtl/`` has changed since. F
 netlist (63,814 cells, 1.084 mm² of cells with scan flops) the utilization definition gives a die of
 2,509.92 x 1,254.96 um (3.150 mm²) in revision A and 2,509.92 x 1,168.02 um (2.932 mm²) in
 revision B. Every later RTL change needs a reason from a report, a review or a failing test.
+
+Hand-off views
+--------------
+
+Each revision is handed to chip integration as GDS, LEF, netlist and SDC, with a timing model and a
+SPEF for the slow, typical and fast corners (``make handoff``). Each timing model is written in a
+session with only its own corner's libraries, because with several corners loaded the fast model
+takes the slow corner's clock-to-output delays. The models are written from the functional SDC
+without its driving cells, so that no arc carries the slow library's input buffer.
+
+``make check-views`` holds the delivered views to the routed layouts:
+
+- Each LEF has the outline of its routed DEF, a pin for every port of the netlist on its planned
+  edge and layer, supply pins on TopMetal1 alone, and no shape on TopMetal2. Revision B's west, east
+  and south pins equal revision A's, and its north pins keep A's order, spacing and depth below the
+  edge.
+- Each SDC holds only SDC commands and object queries with literal arguments, sources no file, and
+  gives the west, east and south ports plain numbers. Read with the netlist and SPEF, it gives no
+  warning, every net with a load is annotated, and setup and hold slack are finite at each corner.
+- Each timing model has every port as a pin with its direction, and each setup, hold and
+  clock-to-output arc of the west, east and south ports lies within 15 ps of the block's own timing.
+
+The block's own timing comes from a session on the delivered netlist and SPEF with the same corner's
+libraries and the delivered SDC. Each west, east and south port gets a delay of 0 against an ideal
+edge of ``clk``, and the clock uncertainty is set to 0. The setup requirement of an input is then the
+period less its worst setup slack, its hold requirement is its worst hold slack negated, and the late
+and early clock-to-output delays of an output are the period less its setup slack and its hold
+slack. These are the quantities that the model's arcs give at an ideal edge on its ``clk`` pin. Each
+is taken for rising and falling data separately, 360 figures for each revision and corner.
+
+Tolerance
+~~~~~~~~~
+
+The model and the timer see the same paths, so the tolerance only has to cover the ways in which a
+table differs from a timed path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - part
+     - bound
+     - reason
+   * - input and clock slew
+     - 0
+     - The views' SDC has no driving cell, so ``clk`` and every input switch with zero slew at the
+       pins. Zero is the first index of every table, so the check reads the tables there without
+       interpolation.
+   * - output load
+     - 3.3 ps
+     - The timer adds an output pin's own capacitance (1.1 to 3.0 fF, the model's internal wire to
+       the pin) to the 20 fF that the SDC sets, and the check reads the tables at the same 21 to
+       23 fF. That lies between the first two load indices, the pin's own capacitance and 23.4 fF.
+       At the slow corner the delay's slope falls by at most 0.6 ns/pF (A) and 1.2 ns/pF (B) from
+       the first load interval to the second. A chord over the first interval, 22 fF wide, then lies
+       at most 0.6 x 22 / 8 = 1.6 ps (A) and 3.3 ps (B) from the curve. Typical and fast are smaller.
+   * - derates
+     - 0
+     - The constraint arcs were written with the SDC's 5% derates in them, and no derate reaches a
+       timing check. The clock-to-output arcs were written at nominal delay, and the chip's timer
+       derates them as cell delays. The check multiplies them by the SDC's late (1.05) and early
+       (0.95) derates, which is exact, since every cell and net of the block's path carries the
+       same factor.
+   * - model reduction
+     - 6.3 ps
+     - With each output's load set on the model's second index, so that no interpolation enters,
+       the late clock-to-output arcs are 0.5 to 6.3 ps later and the early ones up to 2.9 ps earlier
+       than the timer at the slow corner, and within 1.8 ps at typical and fast. This is the
+       model's own approximation of the paths behind each output, and it is pessimistic in both
+       directions. The constraint arcs agree within 0.01 ps.
+   * - rounding
+     - 0.01 ps
+     - The model gives times to five decimals of a nanosecond.
+
+The parts add to 9.6 ps. We hold the arcs to 15 ps, which leaves half as much again for the
+layouts to come and stays far below the faults the check must find. A derate carried twice, or
+carried by neither kind of arc, moves an arc by 5%, at least 52 ps (the earliest clock-to-output
+is 1.04 ns at the fast corner). A model written with another corner's delays moves arcs by 0.5 ns or
+more. Reading the tables without the pin's own capacitance would put the clock-to-output arcs 11 to
+15 ps early at the slow corner, so the check adds it as the timer does.
+
+On the current layouts (revision A of run 6, revision B of run 7) the largest difference over all
+arcs is 4.0 ps at the slow corner, 1.8 ps at typical and 1.7 ps at fast. The 112 nets of unused SRAM
+outputs have no load and no parasitics and are not counted as unannotated.

@@ -110,6 +110,7 @@ set route_iterations 64
 
 # ECO
 set eco_setup_margin 0.1       ;# setup slack that the last repair on extracted wires aims for
+set tree_rounds 6              ;# rounds of evening out the routed clock tree
 
 # FILL
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

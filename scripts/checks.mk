@@ -10,9 +10,11 @@ ROUTED_DEF     ?= $(LAYOUT)/$(ROUTED_STAGE).def
 ROUTED_GDS     ?= $(LAYOUT)/$(ROUTED_STAGE).gds
 ROUTED_SPEF    ?=
 RCX_RULES      := $(PLATFORM)/rcx_patterns.rules
-CLOCK_MODES    := func:clk shift:scan_clk
-# The plan's clock-tree budgets at the slow corner, in ns.
-CLOCK_BUDGETS  := SPREAD_BUDGET=0.30 MACRO_SPREAD_BUDGET=0.35 INSERTION_BUDGET=2.5
+# Mode, clock and the plan's insertion budget in ns. The functional budget keeps the reset's bound;
+# a shift cycle of 40 ns leaves the scan clock twice as much.
+CLOCK_MODES    := func:clk:2.5 shift:scan_clk:5.0
+# The plan's spread budgets at the slow corner, in ns.
+CLOCK_BUDGETS  := SPREAD_BUDGET=0.30 MACRO_SPREAD_BUDGET=0.35
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CASES          := tests/cases
 
@@ -49,9 +51,9 @@ utilization:
 clock-skew:
 	@mkdir -p $(CHECKS_OUT)/$(REV)
 	@for pair in $(CLOCK_MODES); do \
-	  mode=$${pair%%:*}; clock=$${pair##*:}; \
+	  mode=$${pair%%:*}; rest=$${pair#*:}; clock=$${rest%%:*}; insertion=$${rest##*:}; \
 	  echo "clock skew, revision $(REV), $$clock in $$mode"; \
-	  $(CLOCK_BUDGETS) LAYOUT_DEF=$(ROUTED_DEF) MODE_SDC=sdc/$$mode.sdc CLOCK=$$clock SPEF=$(ROUTED_SPEF) RCX_RULES=$(RCX_RULES) \
+	  $(CLOCK_BUDGETS) INSERTION_BUDGET=$$insertion LAYOUT_DEF=$(ROUTED_DEF) MODE_SDC=sdc/$$mode.sdc CLOCK=$$clock SPEF=$(ROUTED_SPEF) RCX_RULES=$(RCX_RULES) \
 	    SPEF_OUT=$(CHECKS_OUT)/$(REV)/clock_skew.spef $(RUN_PNR) scripts/clock_skew.tcl \
 	    > $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log 2>&1; status=$$?; \
 	  grep -E "^(insertion|skew|pass|FAIL)" $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log; \
@@ -66,14 +68,19 @@ top-metal:
 	@echo "top metal, revision $(REV), $(ROUTED_GDS)"
 	@$(KLAYOUT_PYTHON) scripts/check_top_metal --gds $(ROUTED_GDS) --top $(TOP)
 
+# Every check runs, and the target fails if any of them failed.
 project-checks:
-	@$(MAKE) --no-print-directory reset-x
-	@$(MAKE) --no-print-directory compare-pins
-	@for rev in a b; do \
+	@failed=""; \
+	for check in reset-x compare-pins; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for rev in a b; do \
 	  for check in scan-shift utilization clock-skew top-metal; do \
-	    $(MAKE) --no-print-directory REV=$$rev $$check || exit 1; \
+	    $(MAKE) --no-print-directory REV=$$rev $$check || failed="$$failed $$check-$$rev"; \
 	  done; \
-	done
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
+	echo "project checks passed"
 
 # BAD INPUTS
 # Each check must fail on its case, with the message that names the fault.
