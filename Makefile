@@ -14,6 +14,8 @@ SETTINGS := flow/settings_$(REV).tcl
 COMMON   := flow/open.tcl flow/settings_a.tcl $(SETTINGS) $(FLOW_SDC) tools/tools.mk tools/layout_hooks.tcl
 # Revision B is stitched in the chain order of revision A, so that both share one scan netlist.
 SCAN_ORDER := $(if $(filter b,$(REV)),$(BUILD)/a/scan_stitch.chains)
+# The placed layout before any repair, whose cells set the utilization: B is stitched before it is placed.
+UNREPAIRED := $(LAYOUT)/$(if $(filter b,$(REV)),global_place,scan_stitch).def
 
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
@@ -100,7 +102,7 @@ routed-picture: $(LAYOUT)/final.png
 # CHECKS
 check-floorplan: $(LAYOUT)/detail_place.odb
 	@$(if $(filter b,$(REV)),$(MAKE) --no-print-directory REV=a detail_place)
-	@$(PYTHON) scripts/check_floorplan --def $(LAYOUT)/detail_place.def --cells $(LAYOUT)/scan_stitch.def --settings $(SETTINGS) \
+	@$(PYTHON) scripts/check_floorplan --def $(LAYOUT)/detail_place.def --cells $(UNREPAIRED) --settings $(SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(if $(filter b,$(REV)),--reference $(BUILD)/a/detail_place.def)
 
 test-check-floorplan:

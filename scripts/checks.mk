@@ -43,7 +43,7 @@ compare-pins:
 # UTILIZATION
 utilization:
 	@echo "utilization, revision $(REV)"
-	@$(PYTHON) scripts/check_utilization --def $(LAYOUT)/scan_stitch.def --settings $(SETTINGS) \
+	@$(PYTHON) scripts/check_utilization --def $(UNREPAIRED) --settings $(SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
 # CLOCK SKEW AND INSERTION DELAY
