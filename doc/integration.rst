@@ -3,7 +3,9 @@ Integration notes
 
 These notes are for the chip team that places Bulldog-ACP between the down-converter, the IQ capture
 controller, the timebase and the trace processor. Port behaviour is in the interface specification,
-and the block's structure in the plan.
+and the block's structure in the plan. Figures of the layout are taken from the delivered LEF and
+timing models of the current layouts, which are revision A of run 11 and revision B of run 12 in the
+run records.
 
 Neighbours and pins
 -------------------
@@ -28,18 +30,134 @@ Neighbours and pins
      - IQ capture controller
      - clocks, reset and scan
 
-West, east and south pins lie below 90% of revision A's height, so revision B keeps their
-coordinates and layers. North pins keep their order and spacing on revision B's lower edge. Every
-port is buffered inside the block, and the budgets assume an ``sg13g2_buf_4`` driving each input.
+Every port is buffered inside the block, and the budgets assume an ``sg13g2_buf_4`` driving each
+input and a load of 20 fF on each output.
+
+Outlines
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - revision
+     - width (um)
+     - height (um)
+     - note
+   * - A
+     - 2,509.92
+     - 1,254.96
+     - 332 row heights of 3.78 um
+   * - B
+     - 2,509.92
+     - 1,168.02
+     - 309 row heights, 86.94 um lower than A
+
+Both outlines have their origin at the lower left corner. Revision B keeps A's west, east and south
+edges, and its north edge lies 86.94 um lower.
+
+Pins
+~~~~
+
+West and east pins are on Metal3 in the middle third of revision A's height. North and south pins
+are on Metal2. Every signal pin is a rectangle 0.2 um wide that reaches 1 um into the block from its
+edge. West, east and south pins have the same coordinates and layers in both revisions. The 21 north
+pins keep their order and their 4.8 um pitch on each revision's north edge, from ``clk`` at
+x = 1,207.10 um to ``scan_out[7]`` at x = 1,303.10 um. The full tables of both revisions are at the
+end of these notes.
+
+Strip for the IQ capture controller
+-----------------------------------
+
+Revision B gives the IQ capture controller a strip of the full width of 2,509.92 um and 86.94 um
+high. Its height is A's height less B's, which is 23 rows of 3.78 um or 6.9% of A's height. The
+strip lies between y = 1,168.02 and 1,254.96 um in revision A's frame.
+
+The controller's owner should check these points in ``bulldog_acp_b.lef``:
+
+- The outline (SIZE) is 2,509.92 x 1,168.02 um, and no pin, strap or obstruction reaches above
+  y = 1,168.02 um.
+- The north pins are on Metal2 at the north edge, in the order and at the x coordinates of the
+  table, the same as in revision A.
+- Obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip may route over the
+  block only on TopMetal2, which carries no shape of the block.
+- The TopMetal1 supply straps run upright and end at y = 1,157.31 um (VDD) and 1,156.90 um (VSS),
+  inside the outline.
+
+The owner's acceptance of revision B's LEF is recorded outside this repository.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps. They are 10 um wide and run
+upright across the core, one ``VDD`` and one ``VSS`` strap every 150 um, with 10 um between the two
+straps of a pair (``VDD`` left edges at x = 80.08 + 150·*k* um, ``VSS`` at x = 100.08 + 150·*k* um).
+Revision A has 17 ``VDD`` and 16 ``VSS`` straps, and so has revision B. The chip grid joins them from
+TopMetal2, which the block leaves free. Inside the block, Metal5 straps over every SRAM reach the
+macros' Metal4 supply pins, and Metal1 rails feed the cells. Signals use Metal1 to Metal5.
+
+The static drop of 3% per rail is split between the block and the chip grid that feeds its straps,
+since the two drops add. The plan gives the block 1.5% and leaves 1.5% to the chip. Sign-off
+measured 0.11% in revision A (run 11) and 0.12% in revision B (run 12), with the supplies ideal at the
+straps.
 
 Clocks and reset
 ----------------
 
-``clk`` is shared with the down-converter and must reach the block's pin with the latency that the
-chip's tree gives the down-converter's registers, because the west budget counts from the mean clock
-arrival. ``scan_clk`` is used only in scan shift mode. ``rst_n`` must be low for at least 4 cycles
-of ``clk``. The block ignores west words and triggers until edge *R* + 264 after the release, where
-*R* is the first edge at which ``rst_n`` is sampled high.
+The west and east budgets count from the mean arrival of ``clk`` at the block's own registers, not
+from its ``clk`` pin (the functional SDC sets its port delays that way). The chip tree must therefore
+deliver ``clk`` to the block's pin earlier than to the down-converter's and the trace processor's
+registers by the block's insertion delay, or the difference comes out of the budgets. The figures
+below are the mean arrival at the port registers from the sign-off clocks check, and the earliest and
+latest arrival that each timing model gives on ``clk`` (its clock-tree arcs, with the block's 5%
+derates, at an ideal clock edge on the pin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 25 25
+
+   * - corner
+     - revision
+     - mean arrival (ns)
+     - model, earliest (ns)
+     - model, latest (ns)
+   * - slow
+     - A
+     - 2.27
+     - 1.92
+     - 2.13
+   * - typical
+     - A
+     - 1.44
+     - 1.25
+     - 1.42
+   * - fast
+     - A
+     - 0.96
+     - 0.86
+     - 1.00
+   * - slow
+     - B
+     - 1.96
+     - 1.64
+     - 2.07
+   * - typical
+     - B
+     - 1.24
+     - 1.08
+     - 1.45
+   * - fast
+     - B
+     - 0.83
+     - 0.76
+     - 1.08
+
+The mean arrivals come from the whole sign-off of run 11 (revision A) and run 12 (revision B). The
+model figures come from the delivered timing models of the same layouts.
+
+``scan_clk`` is used only in scan shift mode. ``rst_n`` must be low for at least 4 cycles of
+``clk``. The block ignores west words and triggers until edge *R* + 264 after the release, where *R*
+is the first edge at which ``rst_n`` is sampled high.
 
 Sweeps
 ------
@@ -73,14 +191,49 @@ passes run. A trigger is safe 1,089 + 2·*P* + 1,150·*N* + 100 cycles after the
 Noise floors, taper, channel, RRC and mask tables are written only in idle, between the end of a
 readout and the next trigger.
 
-Power and routing
------------------
+Hand-off views
+--------------
 
-The block's supply pins are its TopMetal1 straps. TopMetal2 is left to the chip. Signals use Metal1
-to Metal5. The block's share of the static IR-drop limit is stated with the power grid in the plan.
+``make handoff`` builds the views of both revisions from their routed databases into
+``build/flow/handoff/``, and ``make check-views`` checks them. Each timing model and SPEF is written
+in a session of its own, with one corner's libraries loaded.
 
-Hand-off
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-Each revision is delivered as GDS, LEF, Liberty for the slow, typical and fast corners, the netlist,
-SPEF and SDC, built by ``make handoff``.
+   * - file
+     - content
+   * - ``bulldog_acp_REV.gds``
+     - layout, with the kit's cells and SRAMs merged
+   * - ``bulldog_acp_REV.lef``
+     - abstract: outline, pins, supply straps and obstructions
+   * - ``bulldog_acp_REV.v``
+     - routed netlist
+   * - ``bulldog_acp_REV.sdc``
+     - functional constraints as the timer read them, with plain numbers and no sourced file
+   * - ``bulldog_acp_REV_CORNER.lib``
+     - timing model at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) or fast (1.32 V, -40 C) corner
+   * - ``bulldog_acp_REV_CORNER.spef``
+     - extracted parasitics, written in the same session as the model
+
+The timing models describe functional mode, with ``scan_mode`` and ``scan_en`` low. Their setup and
+hold arcs already hold the block's 5% derates. Their clock-to-output arcs are at nominal delay and
+take the chip's own 5% derate on cell delays, as any cell does. No derate on timing checks is to be
+applied to the block. ``scan_out`` has no arc, since it is held low in functional mode.
+``make check-views`` holds each model arc of the west, east and south ports to the block's own timing
+within 15 ps. The plan's section on the hand-off views derives that tolerance.
+
+Some SRAM outputs are unused (``B_DOUT`` of both FFT delay lines and ``A_DOUT[63:52]`` of each
+trace bank). Their 112 nets have no load and no wire, so the SPEF has no entry for them.
+
+Pin tables
+----------
+
+The tables below are generated by ``scripts/pin_table`` from the delivered LEF of the current
+layouts. After each ``make handoff`` they are written again with the command at the head of each
+table file.
+
+.. include:: pins_a.rst
+
+.. include:: pins_b.rst

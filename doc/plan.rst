@@ -288,7 +288,8 @@ Scan
 Every flop is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan and stitched by location after
 global placement into eight chains of 1,137 or 1,138 flops (run 4), from ``scan_in`` to the gated
 ``scan_out`` pins. No chain ends on the reset synchronizer's first stage. Revision B reuses revision
-A's chain order, so both revisions have one scan netlist.
+A's chain order, so both revisions have one scan netlist. Since that order is fixed before B is
+placed, B is stitched ahead of its global placement, so that the placer sees the scan wires.
 
 Clock tree
 ----------
@@ -416,6 +417,6 @@ is 1.04 ns at the fast corner). A model written with another corner's delays mov
 more. Reading the tables without the pin's own capacitance would put the clock-to-output arcs 11 to
 15 ps early at the slow corner, so the check adds it as the timer does.
 
-On the current layouts (revision A of run 6, revision B of run 7) the largest difference over all
-arcs is 4.0 ps at the slow corner, 1.8 ps at typical and 1.7 ps at fast. The 112 nets of unused SRAM
-outputs have no load and no parasitics and are not counted as unannotated.
+On the layouts of record (revision A of run 11, revision B of run 12) the largest difference over
+all arcs is 3.9 ps at the slow corner, 2.9 ps at typical and 1.8 ps at fast. The 112 nets of unused
+SRAM outputs have no load and no parasitics and are not counted as unannotated.
