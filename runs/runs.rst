@@ -130,9 +130,48 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      - 0
      - 63,804, 1.165
      - r07
+   * - 9
+     - a215750
+     - B
+     - partial sign-off
+     - +0.243
+     - 0
+     - +0.097
+     - 0 (1,272 adj.)
+     -
+     - 63,804, 1.171
+     - r08
+   * - 11
+     - a215750
+     - A
+     - whole sign-off, recorded
+     - +0.371
+     - 0
+     - +0.104
+     - 0 (1,827 adj.)
+     - 0
+     - 63,804, 1.165
+     - r10
+   * - 12
+     - a215750
+     - B
+     - whole sign-off, recorded
+     - +0.243
+     - 0
+     - +0.097
+     - 0 (1,272 adj.)
+     - 0
+     - 63,804, 1.171
+     - r11
 
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
-repair, which sets the outline, except for runs 6 to 8, where it is the routed cell area that
-sign-off reports. From run 6 on, slack is sign-off's, with extracted parasitics, at the worst corner
+repair, which sets the outline, except from run 6 on, where it is the routed cell area that sign-off
+reports. From run 6 on, slack is sign-off's, with extracted parasitics, at the worst corner
 and mode, and overflow counts gcell edges over their real track count, with the tracks over the
 capacity held back by the layer adjustments in brackets.
+
+Runs without a row of their own: run 5 (mutants and directed tests, r05), run 10 (mutant survivors'
+proofs and the stricter bench, r09), run 11b (the project's checks on the layouts of runs 11 and 12
+at commit bc43a48, r10 and r11), runs 13 and 14 (``signoff run --release`` on revisions A and B,
+r12) and runs 15 and 16 (the kit's extra DRC rules on each final GDS, r10 and r11). Run 9 stands
+for the series of B layouts in r08; its row gives the last of them, which run 12 signed off.

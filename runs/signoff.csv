@@ -2,32 +2,32 @@ name,figure,value
 bulldog_a,bench_frame_cycles,512
 bulldog_a,bench_frame_latency,31
 bulldog_a,bench_readout_cycles,1035
-bulldog_a,cell_area_um2,1.1647e+06
+bulldog_a,cell_area_um2,1.16458e+06
 bulldog_a,core_area_um2,3.06808e+06
 bulldog_a,die_area_um2,3.14985e+06
 bulldog_a,excepted_endpoints,18210
 bulldog_a,exceptions,7
-bulldog_a,hold_slack_ns,0.102762
+bulldog_a,hold_slack_ns,0.103846
 bulldog_a,max_delays_ns,7
 bulldog_a,period_ns,7.142
-bulldog_a,power_mw,93.7659
-bulldog_a,setup_slack_ns,0.281787
+bulldog_a,power_mw,93.614
+bulldog_a,setup_slack_ns,0.371405
 bulldog_a,synth_cells,63804
 bulldog_a,timed_endpoints,65842
-bulldog_a,wire_length_um,4.06185e+06
+bulldog_a,wire_length_um,4.06165e+06
 bulldog_b,bench_frame_cycles,512
 bulldog_b,bench_frame_latency,31
 bulldog_b,bench_readout_cycles,1035
-bulldog_b,cell_area_um2,1.1735e+06
+bulldog_b,cell_area_um2,1.17124e+06
 bulldog_b,core_area_um2,2.85162e+06
 bulldog_b,die_area_um2,2.93164e+06
 bulldog_b,excepted_endpoints,18210
 bulldog_b,exceptions,7
-bulldog_b,hold_slack_ns,0.063591
+bulldog_b,hold_slack_ns,0.097074
 bulldog_b,max_delays_ns,7
 bulldog_b,period_ns,7.142
-bulldog_b,power_mw,95.2733
-bulldog_b,setup_slack_ns,0.238066
+bulldog_b,power_mw,93.3046
+bulldog_b,setup_slack_ns,0.242818
 bulldog_b,synth_cells,63804
 bulldog_b,timed_endpoints,65842
-bulldog_b,wire_length_um,4.90985e+06
+bulldog_b,wire_length_um,3.98873e+06

@@ -1,0 +1,95 @@
+Revision B: sign-off of record (run 12)
+=======================================
+
+Commit a215750, built from a clean clone with an empty HOME beside the locked limits, by ``make
+signoff SIGNOFF_CORES=12``: both revisions to GDS, ``signoff run signoff/bulldog_a.toml --record``,
+then ``signoff run signoff/bulldog_b.toml --record`` (28 minutes), then the project's checks on both
+routed layouts. The lock was compared and passed. In that run the project's utilization check of
+revision B read B's stitched layout, which since B is stitched before it is placed holds no placed
+cell, and failed. Commit bc43a48 points the check at B's global placement and changes no layout; the
+project's checks were run again on the same routed layouts at that commit (run 11b).
+
+Verdict
+-------
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF OPEN bulldog_b (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Revision B is not signed off. Its only open sign-off item is the mutant score, 25 of 30 in this run
+(runs/r09_mutant_proofs.rst). The project's own clock check fails on B: the routed tree spreads
+0.442 ns at the flops against the plan's 0.30 ns (runs/r08_revision_b_layout.rst), which stands in
+``signoff/pending`` as the project's item. Every other project check passes.
+
+Figures of record
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - check
+   * - setup slack, worst corner and mode (func, slow)
+     - +0.243 ns
+     - slack
+   * - hold slack, worst corner and mode (fast)
+     - +0.097 ns
+     - slack
+   * - static IR drop, worst rail
+     - 0.12% (1.40 mV, VSS)
+     - ir
+   * - DRC, the kit's main rules (590)
+     - 0 markers
+     - drc
+   * - LVS
+     - clean, 75,713 nets and 113 ports compared
+     - lvs
+   * - router violations
+     - 0
+     - routing
+   * - die area
+     - 2,931,637 um² (2,509.92 x 1,168.02 um), goal at most 2,932,000
+     - goals
+   * - utilization, the plan's definition
+     - 54.14%
+     - ``make utilization``
+   * - clock latency, skew figure, port skew, clock-pin slew
+     - 2.04 ns, 0.456 ns, 0.362 ns, 98 ps
+     - clocks
+   * - power, sustained workload
+     - 93.3 mW
+     - power
+   * - mutants, all modules and control
+     - 25 of 30, 16 of 20
+     - mutants
+
+What was not run
+----------------
+
+- The SRAMs are black boxes in DRC and LVS: their insides are the kit's and are not checked.
+- The kit's extra DRC rules and the density check are not part of the configuration, as for a
+  release of a block over 10,000 cells. The extra rules were run once, separately, on this GDS
+  (run 16, below).
+- The sign-off ``rtl`` check rests on random cycles for 609 of 29,977 compare points in the twiddle
+  multipliers; the equivalence proof of the flow covers the whole netlist.
+
+Extra DRC rules (run 16)
+------------------------
+
+The figures of run 16 are added when it ends.
+
+Hand-off views
+--------------
+
+``make handoff`` built GDS, LEF, netlist, functional SDC, and Liberty and SPEF for the slow, typical
+and fast corners, each corner in a session of its own, and checked them (``make check-views``).
