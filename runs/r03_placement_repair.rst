@@ -24,8 +24,9 @@ Revision B failed in one bank update unit::
    u_stitch.u_bank0.forward/Q  ->  u_stitch.u_bank0.write_data[24]/D   -4.352
      remap9815/Y (sg13g2_a21oi_1)    2.030
      _086339_/Y (sg13g2_a22oi_1)     2.589
-   [WARNING RSZ-9601] The capacitance limit, less the margin, is still not met at 368 driver(s),
-   such as u_stitch.u_bank0.u_mem.u_macro/A_DOUT[32].
+
+The repair also left 368 drivers over their capacitance limit less the margin, among them the SRAM
+output ``u_stitch.u_bank0.u_mem.u_macro/A_DOUT[32]``.
 
 A trace bank's data pins span its 784 um edge, and bank 0's update flops were spread over about
 500 um. The forwarding select drove 36 muxes across that width through weak cells, and the SRAM

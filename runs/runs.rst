@@ -172,6 +172,7 @@ capacity held back by the layer adjustments in brackets.
 
 Runs without a row of their own: run 5 (mutants and directed tests, r05), run 10 (mutant survivors'
 proofs and the stricter bench, r09), run 11b (the project's checks on the layouts of runs 11 and 12
-at commit bc43a48, r10 and r11), runs 13 and 14 (``signoff run --release`` on revisions A and B, both SIGNOFF FAIL on the
-mutants alone, r12) and runs 15 and 16 (the kit's extra DRC rules on each final GDS, r10 and r11). Run 9 stands
-for the series of B layouts in r08; its row gives the last of them, which run 12 signed off.
+at commit bc43a48, r10 and r11), runs 13 and 14 (``signoff run --release`` on revisions A and B,
+both SIGNOFF FAIL on the mutants alone, r12) and runs 15 and 16 (the kit's extra DRC rules on each
+final GDS, r10 and r11). Run 9 stands for the series of B layouts in r08; its row gives the last of
+them, which run 12 signed off.
