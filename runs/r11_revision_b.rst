@@ -89,10 +89,15 @@ Extra DRC rules (run 16)
 The kit's extra rules ran on the final GDS of run 12 through the sign-off command itself, with
 ``signoff run --only drc -j 4`` on a copy of the configuration that sets ``decks.extra_rules = true``
 and its own output folder. The command cuts the extra deck into six parts that run side by side.
-Four parts ended with 0 markers each. The other two, one of 179 rules and one with the latch-up and
-N-well rules LU.c, LU.c1, NW.a, NW.c and NW.c1, were still running after 75 minutes of their
-180-minute limit when this record was written, so the extra rules are not yet judged in full on
-this layout.
+The run took 114 minutes and passed::
+
+   PASS  drc          3 of 3 items passed, 6822 s
+         deck ran 862 KLayout rules
+         note: black boxes, not checked inside: the four SRAM masters (the kit's)
+         note: density was not checked
+
+The main and extra rules together left no marker on revision B. No marker was raised on the kit's
+SRAMs, since they are black boxes in this check too. Density was not checked.
 
 Hand-off views
 --------------
