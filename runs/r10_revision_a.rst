@@ -79,8 +79,8 @@ What was not run
 
 - The SRAMs are black boxes in DRC and LVS: their insides are the kit's and are not checked.
 - The kit's extra DRC rules and the density check are not part of the configuration, as for a
-  release of a block over 10,000 cells. The extra rules were run once, separately, on this GDS
-  (run 15, below).
+  release of a block over 10,000 cells. The extra rules were run once, separately, on this GDS, and
+  passed (run 15, below). Density was not checked.
 - The sign-off ``rtl`` check rests on random cycles for 609 of 29,977 compare points in the twiddle
   multipliers; the equivalence proof of the flow covers the whole netlist.
 
@@ -90,10 +90,15 @@ Extra DRC rules (run 15)
 The kit's extra rules ran on the final GDS of run 11 through the sign-off command itself, with
 ``signoff run --only drc -j 4`` on a copy of the configuration that sets ``decks.extra_rules = true``
 and its own output folder. The command cuts the extra deck into six parts that run side by side.
-Four parts ended with 0 markers each. The other two, one of 179 rules and one with the latch-up and
-N-well rules LU.c, LU.c1, NW.a, NW.c and NW.c1, were still running after 75 minutes of their
-180-minute limit when this record was written, so the extra rules are not yet judged in full on
-this layout.
+The run took 140 minutes and passed::
+
+   PASS  drc          3 of 3 items passed, 8399 s
+         deck ran 862 KLayout rules
+         note: black boxes, not checked inside: the four SRAM masters (the kit's)
+         note: density was not checked
+
+The main and extra rules together left no marker on revision A. No marker was raised on the kit's
+SRAMs, since they are black boxes in this check too. Density was not checked.
 
 Hand-off views
 --------------

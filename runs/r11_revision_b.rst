@@ -78,8 +78,8 @@ What was not run
 
 - The SRAMs are black boxes in DRC and LVS: their insides are the kit's and are not checked.
 - The kit's extra DRC rules and the density check are not part of the configuration, as for a
-  release of a block over 10,000 cells. The extra rules were run once, separately, on this GDS
-  (run 16, below).
+  release of a block over 10,000 cells. The extra rules were run once, separately, on this GDS, and
+  passed (run 16, below). Density was not checked.
 - The sign-off ``rtl`` check rests on random cycles for 609 of 29,977 compare points in the twiddle
   multipliers; the equivalence proof of the flow covers the whole netlist.
 

@@ -52,9 +52,8 @@ The same draw of mutants caught 25 of 30 on revision A in run 10: one mutant is 
 its analysis ends in time, and in run 11 the machine also ran the extra DRC rules.
 
 What is not covered: the kit's extra DRC rules and density are not part of the sign-off
-configuration (the extra rules were run once on each final GDS: revision B passed them in run 16,
-and on revision A four of six parts had ended clean and two had not ended when this was written,
-run 15); the SRAMs are
+configuration, but the extra rules were run once on each final GDS and passed with no marker (runs
+15 and 16), while density was not checked; the SRAMs are
 black boxes in DRC and LVS; the sign-off `rtl` check rests on random cycles for 609 of 29,977
 compare points in the twiddle multipliers. The hand-off views (`make handoff`) are built and
 checked, but the IQ capture controller owner's acceptance of revision B's LEF is outside this
