@@ -63,6 +63,17 @@ clock-skew:
 	  fi; \
 	done
 
+# CLOCK GATE SINKS
+# Where a gate's registers sit around the middle pair, and when its clock reaches them. An analysis
+# for the run records, on the SPEF that clock-skew extracts.
+GATE ?= u_cg_readout.u_cell
+gate-sinks:
+	@LAYOUT_DEF=$(ROUTED_DEF) SPEF=$(or $(ROUTED_SPEF),$(CHECKS_OUT)/$(REV)/clock_skew.spef) MODE_SDC=sdc/func.sdc \
+	  GATE=$(GATE) PAIR="$(shell sed -n '/^set pair_\(upper\|lower\)/,/}/p' flow/settings_a.tcl | grep -o 'u_stitch[^ ]*')" \
+	  $(RUN_PNR) scripts/gate_sinks.tcl > $(CHECKS_OUT)/$(REV)/gate_sinks.log 2>&1 \
+	  || { tail -20 $(CHECKS_OUT)/$(REV)/gate_sinks.log; exit 1; }
+	@grep -E "^(pair|gate|sinks|unit|u_|FAIL)" $(CHECKS_OUT)/$(REV)/gate_sinks.log
+
 # TOPMETAL2
 top-metal:
 	@echo "top metal, revision $(REV), $(ROUTED_GDS)"
