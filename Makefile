@@ -268,3 +268,6 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.odb flow/gds.py
 gds: $(LAYOUT)/final.gds
 
 route: gds
+
+# ECO
+include eco/source.mk

@@ -277,8 +277,13 @@ v[*p*] = max(acc[*p*] - NF[*p*]·4096, 0), with NF the noise floor of the point.
   CH_START ≤ *p* < CH_START + *W* and *p* ≤ 1023, with *i* = (*p* - CH_START) >> CH_SHIFT, each product
   shifted before the sum.
 - Region *r* of the mask, when enabled, has the peak max v[*p*] over REG_START ≤ *p* ≤ REG_END (0 if
-  REG_START > REG_END), and fails when that peak is greater than REG_MANT·2\ :sup:`REG_EXP`.
+  REG_START > REG_END), and fails when that peak is greater than or equal to its limit
+  REG_MANT·2\ :sup:`REG_EXP`. An enabled region with REG_MANT at 0 therefore always fails.
 - The last pass writes every accumulator back to 0 and keeps the noise floor.
+
+The mask rule holds from release 1.2, because the product's test specification counts a peak that
+reaches its limit as a failure. In releases 1.0 and 1.1 a region fails only when its peak is greater
+than its limit, so a peak equal to the limit passes.
 
 East words
 ----------
