@@ -20,7 +20,7 @@ UNREPAIRED := $(LAYOUT)/$(if $(filter b,$(REV)),global_place,scan_stitch).def
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: FORCE signoff release handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
+.PHONY: FORCE signoff release eco-function-check handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
 FORCE:
 
 # SYNTHESIS
@@ -179,31 +179,49 @@ early-a early-b: early-%:
 	  --out $(SIGNOFF_OUT)/ci_early_$*
 
 # WHOLE SIGN-OFF
-# Both revisions to GDS, then the sign-off command on each, one at a time, with its figures written to
-# runs/signoff.csv, then the project's own checks on the final layouts. Every step runs, and the target
-# fails if any of them failed.
+# Both revisions to GDS (release 1.1), then the functional ECO of release 1.2 on each routed database
+# with its proofs. The sign-off command then runs on all four layouts, one at a time, with its figures
+# written to runs/signoff.csv, and the project's own checks follow on all four. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_CONFIGS := bulldog_a bulldog_b bulldog_a_eco bulldog_b_eco
+
 signoff:
 	@$(MAKE) --no-print-directory REV=a route
 	@$(MAKE) --no-print-directory REV=b route
 	@status=0; \
-	for rev in a b; do \
-	  $(SIGNOFF) run signoff/bulldog_$$rev.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory eco-layout-a eco-layout-b || status=1; \
+	$(MAKE) --no-print-directory eco-proof-a eco-proof-b || status=1; \
+	$(MAKE) --no-print-directory REV=a test-eco-proof || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	done; \
 	$(MAKE) --no-print-directory project-checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory eco-project-checks || status=1; \
 	exit $$status
 
 # RELEASE
-# The release bars on both revisions' layouts of record, each run in a folder of its own.
+# The release bars on the layouts of record, each run in a folder of its own: release 1.1 with
+# RELEASE_CONFIGS="bulldog_a bulldog_b", release 1.2 with the two ECO configurations.
+RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
+
 release:
 	@status=0; \
-	for rev in a b; do \
-	  $(SIGNOFF) run signoff/bulldog_$$rev.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_$$rev || status=1; \
+	for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release_$$config || status=1; \
 	done; \
 	exit $$status
 
+# The patched copy of release 1.2 through the design and bench checks of both ECO configurations.
+eco-function-check: eco-src
+	@for rev in a b; do \
+	  $(SIGNOFF) run signoff/bulldog_$${rev}_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    --out $(SIGNOFF_OUT)/ci_eco_$$rev || exit 1; \
+	done
+
 # CI
-CI_STEPS := model-check function-check ci-flow test-check-floorplan check-floorplan-a check-floorplan-b \
-            early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks test-check-views
+CI_STEPS := model-check function-check eco-function-check ci-flow test-check-floorplan check-floorplan-a \
+            check-floorplan-b early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks \
+            test-check-views
 
 scan-shift-a scan-shift-b: scan-shift-%:
 	@$(MAKE) --no-print-directory REV=$* scan-shift
@@ -271,3 +289,4 @@ route: gds
 
 # ECO
 include eco/source.mk
+include eco/layout.mk

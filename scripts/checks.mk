@@ -18,7 +18,7 @@ CLOCK_BUDGETS  := SPREAD_BUDGET=0.30 MACRO_SPREAD_BUDGET=0.35
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CASES          := tests/cases
 
-.PHONY: project-checks scan-shift reset-x compare-pins utilization clock-skew top-metal \
+.PHONY: project-checks eco-project-checks scan-shift reset-x compare-pins utilization clock-skew top-metal \
         test-project-checks test-scan-shift test-reset-x test-compare-pins test-utilization \
         test-clock-skew test-top-metal
 
@@ -92,6 +92,24 @@ project-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks passed"
+
+# The same checks on the functional ECO's layouts, in a folder of their own. Utilization is left out,
+# since the ECO moves no cell.
+eco-project-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory CHECKS_OUT=$(CHECKS_OUT)/eco RESET_NETLIST=$(ECO_NETLIST) reset-x || failed="$$failed reset-x"; \
+	echo "pin comparison, functional ECO"; \
+	$(PYTHON) scripts/compare_pins --reference $(ECO)/a/final.def --revision $(ECO)/b/final.def \
+	  --settings flow/settings_a.tcl || failed="$$failed compare-pins"; \
+	for rev in a b; do \
+	  mkdir -p $(CHECKS_OUT)/eco/$$rev; \
+	  for check in scan-shift clock-skew top-metal; do \
+	    $(MAKE) --no-print-directory REV=$$rev CHECKS_OUT=$(CHECKS_OUT)/eco SCAN_NETLIST=$(ECO)/$$rev/final.v \
+	      ROUTED_DEF=$(ECO)/$$rev/final.def ROUTED_GDS=$(ECO)/$$rev/final.gds $$check || failed="$$failed $$check-$$rev"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO project checks failed:$$failed"; exit 1; fi; \
+	echo "ECO project checks passed"
 
 # BAD INPUTS
 # Each check must fail on its case, with the message that names the fault.
