@@ -326,6 +326,16 @@ We build it to these budgets at the slow corner:
 ``make clock-skew`` holds each routed layout to these budgets, latest arrival against insertion,
 with parasitics extracted as sign-off extracts them.
 
+The tree builder estimates wires as straight lines, also across the middle pair, whose macros block
+Metal1 to Metal4, while the routes must go round the pair's ends. The readout clock gate drives 1,203
+registers, 153 of them north of the pair (the readout controller, the trace address registers and the
+lanes' table lookups) and the rest south and east of it. In revision B the builder's clusters mixed
+the two sides, so the routed branches crossed the pair and back, and their registers came out up to
+0.33 ns after the rest of the tree. B's settings therefore move the north registers of that gate onto
+a buffer of their own before the tree is built (``split_gates`` in the settings), and the tree
+below it keeps to the north side. Revision A's readout branch crosses the pair once, at a leaf, and
+its tree meets the budgets, so revision A is built as released.
+
 ``scan_en`` and the synchronized reset get trees of their own, built like a clock's, in place of the
 buffer chains that placement repair leaves on them.
 

@@ -1,6 +1,58 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
+# BRANCHES ROUND THE MIDDLE PAIR
+# The tree's wire estimates run straight across the middle pair, but its routes must go round the
+# pair's ends. A gate with registers on both sides got clusters that mixed them, and their routed
+# branches crossed the pair and back and came out up to 0.3 ns late. The registers of such a gate north
+# of the pair are moved onto a buffer of their own, so that the tree below it keeps to the north side.
+if {[info exists split_gates]} {
+  set pair_box {}
+  foreach name [concat $pair_upper $pair_lower] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![llength $pair_box]} {
+      set pair_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $pair_box lx ly ux uy
+    set pair_box [list [expr {min($lx, [$box xMin])}] [expr {min($ly, [$box yMin])}] \
+      [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
+  }
+  lassign $pair_box pair_lx pair_ly pair_ux pair_uy
+  set branch_master [[ord::get_db] findMaster $split_buffer]
+  foreach gate_name $split_gates {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+      error "no clock gate $gate_name"
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set north {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal] && [lindex [$iterm getAvgXY] 2] > $pair_uy} {
+        lappend north $iterm
+      }
+    }
+    set branch_name north_branch_[string map {. _} $gate_name]
+    set branch [odb::dbInst_create $block $branch_master $branch_name]
+    set branch_net [odb::dbNet_create $block ${branch_name}_clock]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $gated_net
+    [$branch findITerm X] connect $branch_net
+    foreach iterm $north {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    set offset [expr {round($macro_halo * $dbu)}]
+    $branch setLocation [expr {$pair_ux + $offset}] [expr {$pair_uy + $offset}]
+    $branch setPlacementStatus PLACED
+    puts "report: [llength $north] registers of $gate_name north of the middle pair moved to a branch of their own"
+  }
+  detailed_placement -max_displacement $max_displacement
+}
+
 # CLOCK TREE
 # clk and scan_clk meet at the root mux, so one tree from its output reaches the clock gates, the flops and the SRAMs.
 set_routing_layers -signal $signal_layers

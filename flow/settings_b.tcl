@@ -5,4 +5,7 @@ set north_cut 0.07
 set utilization_band {54.0 56.5}
 
 # CLOCK TREE
-set clock_max_skew 0.10        ;# B's tree took all of 0.15 where A's took 0.11
+# The readout clock gate's registers sit on both sides of the middle pair, so those north of it get a
+# branch of their own.
+set split_gates {u_cg_readout.u_cell}
+set split_buffer sg13g2_buf_16
