@@ -3,6 +3,8 @@ ECO_SYN     ?= $(ECO)/synth
 ECO_NETLIST ?= $(ECO_SYN)/$(TOP).v
 ECO_LAYOUT  := $(ECO)/$(REV)
 ECO_BUFFER  := sg13g2_buf_2
+# The cells' fanout limit, which the patch and its buffers keep to
+ECO_FANOUT_LIMIT := 8
 ECO_PROOF   := $(ECO_LAYOUT)/proof
 RUN_NETLIST_EQUIV = $(PINNED) tools/netlist_equiv.sh
 
@@ -50,6 +52,7 @@ $(ECO_LAYOUT)/final.sha: $(ECO_LAYOUT)/start.odb $(ECO_LAYOUT)/patch.tcl FORCE
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.sha
 	@echo "functional ECO, revision $(REV)"
 	@start=$$(date +%s); STAGE_IN=$(ECO_LAYOUT)/start.odb STAGE_OUT=$(ECO_LAYOUT)/final ECO_PATCH=$(ECO_LAYOUT)/patch.tcl \
+	  ECO_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) \
 	  $(RUN_PNR) flow/eco_function.tcl > $(ECO_LAYOUT)/final.log 2>&1 || { tail -40 $(ECO_LAYOUT)/final.log; exit 1; }; \
 	  echo "report: functional ECO took $$(($$(date +%s) - start)) s"
 	@grep -h "^report:" $(ECO_LAYOUT)/final.log

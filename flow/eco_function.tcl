@@ -135,6 +135,47 @@ foreach line $patch {
   }
 }
 
+# SHARED BUFFERS
+# A patch buffer on a driver whose net is already at the fanout limit in this revision takes over one
+# of that net's own functional loads, the one with the most slack, so that the driver keeps to the
+# limit. Scan pins are left out, so that the chains stay as they were stitched.
+foreach line $patch {
+  if {[lindex $line 0] ne "share"} {
+    continue
+  }
+  set buffer [find_inst [lindex $line 1]]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm X] getNet]
+  if {[net_loads $input_net] <= $::env(ECO_FANOUT_LIMIT)} {
+    continue
+  }
+  set best ""
+  set best_slack ""
+  foreach iterm [$input_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match eco_* [$inst getName]] \
+        || [[$inst getMaster] getName] eq $antenna_diode || [[$iterm getMTerm] getName] in {SCD SCE}} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      set slack 1e9
+    }
+    if {$best eq "" || $slack > $best_slack} {
+      set best $iterm
+      set best_slack $slack
+    }
+  }
+  if {$best eq ""} {
+    error "no load of [$input_net getName] to move behind [lindex $line 1]"
+  }
+  $best disconnect
+  $best connect $output_net
+  dict set touched [$input_net getName] 1
+  puts "report: [[$best getInst] getName] moved behind [lindex $line 1], which keeps [$input_net getName] to $::env(ECO_FANOUT_LIMIT) loads"
+}
+
 # DEAD CELLS
 # The patch lists the cells that die in either revision, and those of this one go, with every buffer,
 # inverter or antenna diode that only they kept busy. A listed cell that still drives a load here is

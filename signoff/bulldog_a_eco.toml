@@ -18,9 +18,9 @@ except = [
   "_057006_", "_057007_", "_057016_", "_057024_", "_057028_", "_057031_", "_057034_", "_057036_",
   "_057040_", "_057043_", "_057044_", "_057045_", "_057046_", "_057047_", "_057048_", "_057049_",
   "_057050_", "_057051_", "_057052_", "_057055_", "_057056_", "_057058_", "_057059_", "_084485_",
-  "_091873_", "_098301_", "remap11756", "remap11757", "remap11780", "remap12223", "remap12224", "remap12249",
-  "remap12250", "remap12284", "remap12285", "remap12286", "remap12287", "remap12323", "remap12324", "remap12791",
-  "remap12792", "remap13770", "remap13771", "remap13772"
+  "_091873_", "_098301_", "remap11756", "remap11757", "remap11780", "remap12223", "remap12224",
+  "remap12249", "remap12250", "remap12284", "remap12285", "remap12286", "remap12287", "remap12323",
+  "remap12324", "remap12791", "remap12792", "remap13770", "remap13771", "remap13772"
 ]
 reason = "Release 1.2 fails a mask region whose peak equals its limit. The functional ECO replaces the comparator behind the fail bit of the mask result, and these are the cells of the old comparator, as synthesis and the layout repair left them in this revision, that only it used."
 
