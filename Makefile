@@ -145,15 +145,18 @@ $(HANDOFF)/func_views.sdc: sdc/func.sdc
 	@mkdir -p $(HANDOFF)
 	@grep -v "set_driving_cell" $< > $@
 
-handoff-corner-%: $(LAYOUT)/final.odb $(HANDOFF)/func_views.sdc
-	@STAGE_IN=$(LAYOUT)/final.odb SDC_FILE=$(HANDOFF)/func_views.sdc HANDOFF_DIR=$(HANDOFF) REVISION=$(REV) \
+# The layout that the views are written from: the routed layout, or the functional ECO's.
+VIEW_LAYOUT ?= $(LAYOUT)
+
+handoff-corner-%: $(VIEW_LAYOUT)/final.odb $(HANDOFF)/func_views.sdc
+	@STAGE_IN=$(VIEW_LAYOUT)/final.odb SDC_FILE=$(HANDOFF)/func_views.sdc HANDOFF_DIR=$(HANDOFF) REVISION=$(REV) \
 	  HANDOFF_CORNER=$* RCX_RULES=$(RCX_RULES) \
 	  CELL_LIB=$(subst slow_1p08V_125C,$(CELL_CORNER_$*),$(CELL_LIB)) \
 	  MACRO_LIB="$(foreach m,$(MACROS),$(call view,lib,$(m)_$(MACRO_CORNER_$*).lib))" \
 	  $(RUN_PNR) flow/handoff.tcl > $(HANDOFF)/$(REV)_$*.log 2>&1 || { tail -20 $(HANDOFF)/$(REV)_$*.log; exit 1; }
 
 handoff-rev: $(addprefix handoff-corner-,$(CORNERS))
-	@cp $(LAYOUT)/final.gds $(HANDOFF)/$(TOP)_$(REV).gds
+	@cp $(VIEW_LAYOUT)/final.gds $(HANDOFF)/$(TOP)_$(REV).gds
 	@ls $(HANDOFF)/$(TOP)_$(REV)*
 
 handoff:

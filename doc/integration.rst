@@ -84,6 +84,12 @@ The controller's owner should check these points in ``bulldog_acp_b.lef``:
 - The TopMetal1 supply straps run upright and end at y = 1,157.31 um (VDD) and 1,156.90 um (VSS),
   inside the outline.
 
+Revision B's LEF of release 1.1 differs from that of release 1.0 only in the antenna figures of its
+pins (``ANTENNAPARTIALMETALAREA`` and the like), because the routes inside the block changed with its
+clock tree. Pin shapes, layers, coordinates, the outline, the obstructions and the straps are the same,
+so the checks above stand, and only the chip's antenna check needs the new file. The functional ECO of
+release 1.2 changes no pin and no port either.
+
 The owner's acceptance of revision B's LEF is recorded outside this repository.
 
 Power

@@ -8,7 +8,7 @@ ECO_FANOUT_LIMIT := 8
 ECO_PROOF   := $(ECO_LAYOUT)/proof
 RUN_NETLIST_EQUIV = $(PINNED) tools/netlist_equiv.sh
 
-.PHONY: eco-layout eco-layout-a eco-layout-b eco-proof eco-proof-a eco-proof-b test-eco-proof
+.PHONY: eco-handoff eco-layout eco-layout-a eco-layout-b eco-proof eco-proof-a eco-proof-b test-eco-proof
 
 # START
 # Each release layout is copied once, and only a change of its content starts the ECO again. The rules
@@ -105,3 +105,14 @@ test-eco-proof: $(ECO_LAYOUT)/final.odb
 	@grep -q "eco proof: FAIL, registers outside the patch changed" $(ECO_BAD).log || { cat $(ECO_BAD).log; exit 1; }
 	@grep "^differs:" $(ECO_BAD).log
 	@echo "the ECO proof failed the changed gate, as it must"
+
+# HAND-OFF VIEWS
+# The views of both ECO layouts, written and checked as those of the release layouts, in a folder of
+# their own.
+ECO_HANDOFF := $(ECO)/handoff
+
+eco-handoff:
+	@$(MAKE) --no-print-directory REV=a VIEW_LAYOUT=$(ECO)/a HANDOFF=$(ECO_HANDOFF) handoff-rev
+	@$(MAKE) --no-print-directory REV=b VIEW_LAYOUT=$(ECO)/b HANDOFF=$(ECO_HANDOFF) handoff-rev
+	@$(MAKE) --no-print-directory VIEW_LAYOUTS=$(ECO) HANDOFF=$(ECO_HANDOFF) VIEWS_OUT=$(ECO)/views check-views
+

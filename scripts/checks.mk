@@ -177,9 +177,11 @@ corner_libs  = $(subst slow_1p08V_125C,$(CELL_CORNER_$(1)),$(CELL_LIB)) \
 
 .PHONY: check-views test-check-views
 
+VIEW_LAYOUTS ?= $(BUILD)
+
 check-views:
 	@echo "hand-off views, $(HANDOFF)"
-	@$(PYTHON) scripts/check_views --views $(HANDOFF) --layouts $(BUILD) --settings flow/settings_a.tcl \
+	@$(PYTHON) scripts/check_views --views $(HANDOFF) --layouts $(VIEW_LAYOUTS) --settings flow/settings_a.tcl \
 	  --corners $(CORNERS) $(foreach corner,$(CORNERS),--libraries $(corner) "$(strip $(call corner_libs,$(corner)))") \
 	  --timer "$(RUN_PNR) flow/check_views.tcl" --log $(VIEWS_OUT)
 
