@@ -104,7 +104,7 @@ macros' Metal4 supply pins, and Metal1 rails feed the cells. Signals use Metal1 
 
 The static drop of 3% per rail is split between the block and the chip grid that feeds its straps,
 since the two drops add. The plan gives the block 1.5% and leaves 1.5% to the chip. Sign-off
-measured 0.11% in revision A (run 11) and 0.12% in revision B (run 12), with the supplies ideal at the
+measured 0.11% in revision A (run 11) and 0.14% in revision B (run 20), with the supplies ideal at the
 straps.
 
 Clocks and reset
@@ -144,22 +144,25 @@ derates, at an ideal clock edge on the pin).
      - 1.00
    * - slow
      - B
-     - 1.96
-     - 1.64
-     - 2.07
+     - 2.28
+     - 1.97
+     - 2.27
    * - typical
      - B
-     - 1.24
-     - 1.08
-     - 1.45
+     - 1.39
+     - 1.25
+     - 1.47
    * - fast
      - B
-     - 0.83
-     - 0.76
-     - 1.08
+     - 0.89
+     - 0.84
+     - 1.04
 
-The mean arrivals come from the whole sign-off of run 11 (revision A) and run 12 (revision B). The
-model figures come from the delivered timing models of the same layouts.
+The mean arrivals come from the whole sign-off of run 11 (revision A) and run 20 (revision B of
+release 1.1). The model figures come from the delivered timing models of the same layouts. B's tree
+of release 1.1 arrives about 0.3 ns later than release 1.0's, since its readout branch is no longer
+late and the rest of the tree is balanced to it, so the chip tree must deliver ``clk`` to B's pin that
+much earlier than before. The ECO of release 1.2 leaves the tree as it is.
 
 ``scan_clk`` is used only in scan shift mode. ``rst_n`` must be low for at least 4 cycles of
 ``clk``. The block ignores west words and triggers until edge *R* + 264 after the release, where *R*

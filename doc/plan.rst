@@ -347,6 +347,22 @@ netlist (63,814 cells, 1.084 mm² of cells with scan flops) the utilization defi
 2,509.92 x 1,254.96 um (3.150 mm²) in revision A and 2,509.92 x 1,168.02 um (2.932 mm²) in
 revision B. Every later RTL change needs a reason from a report, a review or a failing test.
 
+Functional ECO
+--------------
+
+A functional change after a release is made on the released routed databases. The released RTL,
+scripts and settings stay as they are, so that make still rebuilds the release. The change stands as
+patches in ``eco/`` (RTL, model, bench and cases), which make applies to a copy, and the copy is
+synthesized with the frozen settings. A patch script compares that netlist with the frozen one by
+simulation, finds the registers whose next state changed, and takes their new fan-in logic, reusing
+every driver that carries the same function in both released layouts, so that both revisions get the
+same cells. The ECO stage adds them, removes the cells that only the old logic used, places the new
+cells in free sites with every released cell locked, and routes only the touched nets. Scan chains,
+clock tree, pins and placement stay as released, which each ECO configuration's ``[frozen]`` table
+holds, and two proofs cover the result: sign-off's ``equiv`` against the patched synthesis, and
+``make eco-proof`` against the released netlist for every other register. Release 1.2's mask rule is
+the first such change (r16).
+
 Hand-off views
 --------------
 

@@ -18,16 +18,16 @@ bulldog_a,wire_length_um,4.06165e+06
 bulldog_b,bench_frame_cycles,512
 bulldog_b,bench_frame_latency,31
 bulldog_b,bench_readout_cycles,1035
-bulldog_b,cell_area_um2,1.17124e+06
+bulldog_b,cell_area_um2,1.172e+06
 bulldog_b,core_area_um2,2.85162e+06
 bulldog_b,die_area_um2,2.93164e+06
 bulldog_b,excepted_endpoints,18210
 bulldog_b,exceptions,7
-bulldog_b,hold_slack_ns,0.097074
+bulldog_b,hold_slack_ns,0.096027
 bulldog_b,max_delays_ns,7
 bulldog_b,period_ns,7.142
-bulldog_b,power_mw,93.3046
-bulldog_b,setup_slack_ns,0.242818
+bulldog_b,power_mw,91.7792
+bulldog_b,setup_slack_ns,0.208441
 bulldog_b,synth_cells,63804
 bulldog_b,timed_endpoints,65842
-bulldog_b,wire_length_um,3.98873e+06
+bulldog_b,wire_length_um,3.96564e+06
