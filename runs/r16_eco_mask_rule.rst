@@ -1,0 +1,118 @@
+Release 1.2: the mask rule ECO (runs 23 to 26)
+===============================================
+
+From release 1.2 an emission-mask region fails when its peak is greater than or equal to its limit
+REG_MANT·2^REG_EXP, where releases 1.0 and 1.1 pass a peak equal to the limit. The layouts were
+released, so the change was made as a functional ECO on release 1.1's routed databases of both
+revisions. The RTL, model, bench, scripts and settings of release 1.1 stay as they are, and make still
+rebuilds release 1.1's layouts bit for bit.
+
+The patch
+---------
+
+Three patches in ``eco/`` change a copy of the sources in ``build/eco/src`` (``make eco-src``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - patch
+     - change
+   * - ``mask_rule_rtl.patch``
+     - ``>`` becomes ``>=`` in ``mask_fail`` of ``rtl/readout.v``, and nothing else
+   * - ``mask_rule_model.patch``
+     - the same operator in the reference model; the unit test's empty region now fails at its limit
+       of 0, and a new unit test covers peaks at, one under and one over the limit at exponents 0,
+       16 and 31
+   * - ``mask_rule_bench.patch``
+     - a ``+cases=`` argument for the case folder, several cases in one run, the new case
+       ``mask_limits``, two changed words of the read-back case, and the copy's design description
+
+``mask_limits`` plays two sweeps whose only power is in bin 0, so the peaks are exact (40,000,
+2^31 - 1, 2^31 and 2^31 + 1). Sixteen regions put them at, one count under and one count over their
+limits at exponents 0, 1, 16 and 31, beside an empty region and a region with no signal against a
+limit of 0. The case is generated in the copy by the patched generator, and the copy's unit tests
+fail if any case folder differs from the model.
+
+``make eco-bench-patched`` ran the copy's bench in sign-off (16 of 16 bench items passed, 1.7 s of
+simulation for all 12 runs). ``make eco-bench-frozen`` ran the same cases on the frozen RTL, which
+must fail, and it failed at exactly the seven regions of ``mask_limits`` and the two words of the
+read-back case whose peak equals the limit, each only on the fail bit::
+
+   BENCH FAIL at edge 14834: readout word 1024 at edge 14835: got 3000000009c40 (mask result r=0 fail=0 peak=40000), expected 3008000009c40 (mask result r=0 fail=1 peak=40000)
+   BENCH FAIL at edge 14837: readout word 1027 at edge 14838: got 3003080000000 (mask result r=3 fail=0 peak=2147483648), expected 300b080000000 (mask result r=3 fail=1 peak=2147483648)
+   BENCH FAIL at edge 29557: readout word 2061 at edge 29558: got 3004000000000 (mask result r=4 fail=0 peak=0), expected 300c000000000 (mask result r=4 fail=1 peak=0)
+   the frozen RTL failed the new cases on the mask results alone, as it must
+
+Regions one count under and one count over their limits agree between the two rules. Pointed at the
+patched RTL, the frozen run passed, and the target stopped with "the frozen RTL passed the new cases",
+as it must.
+
+The ECO stage
+-------------
+
+``make eco-synth`` synthesized the patched copy with the frozen settings (63,850 cells against
+63,814). ``scripts/eco_patch`` then compared it with the frozen netlist by simulation: the only
+register whose next state changed is ``u_readout.out_data[39]``, the fail bit of the mask word. It
+took that register's new fan-in logic and reused every driver that carries the same function in both
+release layouts, so that one patch serves both revisions:
+
+- 102 new cells: 98 gates of the new comparison and 4 buffers (``sg13g2_buf_2``) for drivers at the
+  fanout limit of 8. Two of the buffers sit on nets that revision B's repair left at the limit, so in B
+  each takes over one functional load of its net (``_056975_`` and ``_056937_``).
+- One pin moved: the D pin of ``u_readout.out_data[39]``.
+- The old comparison's cells that nothing else uses are removed: 84 in A, 87 in B, as listed under
+  ``except`` in the ECO configurations.
+
+``flow/eco_function.tcl`` reads each revision's routed database of release 1.1, adds and connects the
+cells, removes the dead ones, places the new cells in the free sites nearest their loads with every
+release cell locked, and routes only the touched nets. Timing repair may touch only new cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage figure
+     - A
+     - B
+   * - cells added (patch and repair)
+     - 112 (102 and 10 buffers)
+     - 102
+   * - new cells resized by repair
+     - 16
+     - 0
+   * - cells removed
+     - 84
+     - 87
+   * - release cells moved
+     - 0
+     - 0
+   * - nets routed again (stage)
+     - 219
+     - 221
+   * - router violations
+     - 0
+     - 0
+   * - flow timing before and after repair
+     - WNS -0.330 and +0.271 ns
+     - WNS +0.103 and +0.090 ns
+
+Proofs
+------
+
+``make eco-proof-a eco-proof-b`` proved each ECO netlist against its release netlist register by
+register: with the D pin of the changed register cut off the two are equal, and whole they differ at
+exactly that register. ``make test-eco-proof`` changed one gate outside the patch, and the proof
+failed as it must. Sign-off's ``equiv`` check proved each ECO netlist equal to the patched synthesis.
+
+Sign-off
+--------
+
+EC_SIGNOFF
+
+What was not run
+----------------
+
+The kit's extra DRC rules and density were not run on the ECO layouts, and the SRAMs are black boxes
+in DRC and LVS. The patch's search for changed registers is a simulation, and what it finds rests on
+the two proofs above.
