@@ -164,6 +164,61 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      - 63,804, 1.171
      - r11
 
+   * - 18
+     - e5efecd
+     - B
+     - routed, timing and clocks of sign-off
+     - +0.208
+     - 0
+     - +0.096
+     - 0 (1,649 adj.)
+     - 0
+     - 63,804, 1.172
+     - r14
+   * - 19
+     - d0fdd0a
+     - A
+     - whole sign-off, recorded
+     - +0.371
+     - 0
+     - +0.104
+     - 0 (1,827 adj.)
+     - 0
+     - 63,804, 1.165
+     - r15
+   * - 20
+     - 18dbba7
+     - B
+     - whole sign-off, recorded
+     - +0.208
+     - 0
+     - +0.096
+     - 0 (1,649 adj.)
+     - 0
+     - 63,804, 1.172
+     - r15
+   * - 23
+     - 76fe4df
+     - A ECO
+     - whole sign-off, recorded
+     - +0.371
+     - 0
+     - +0.104
+     -
+     - 0
+     - 63,840, 1.165
+     - r16
+   * - 24
+     - 76fe4df
+     - B ECO
+     - whole sign-off, recorded
+     - +0.208
+     - 0
+     - +0.096
+     -
+     - 0
+     - 63,840, 1.172
+     - r16
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
 repair, which sets the outline, except from run 6 on, where it is the routed cell area that sign-off
 reports. From run 6 on, slack is sign-off's, with extracted parasitics, at the worst corner
@@ -173,6 +228,9 @@ capacity held back by the layer adjustments in brackets.
 Runs without a row of their own: run 5 (mutants and directed tests, r05), run 10 (mutant survivors'
 proofs and the stricter bench, r09), run 11b (the project's checks on the layouts of runs 11 and 12
 at commit bc43a48, r10 and r11), runs 13 and 14 (``signoff run --release`` on revisions A and B,
-both SIGNOFF FAIL on the mutants alone, r12) and runs 15 and 16 (the kit's extra DRC rules on each
-final GDS, r10 and r11). Run 9 stands for the series of B layouts in r08; its row gives the last of
-them, which run 12 signed off.
+both SIGNOFF FAIL on the mutants alone, r12), runs 15 and 16 (the kit's extra DRC rules on each
+final GDS, r10 and r11), run 17 (six mutants-only runs, r13), run 20b (the project's checks on all
+four layouts of releases 1.1 and 1.2, r15 and r16), runs 21 and 22 (``signoff run --release`` on
+release 1.1, r15) and runs 25 and 26 (``signoff run --release`` on release 1.2, r16). Run 9 stands for
+the series of B layouts in r08, and run 18 for the series in r14; each row gives the last of its
+series, which the next record run signed off.

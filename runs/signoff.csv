@@ -15,6 +15,22 @@ bulldog_a,setup_slack_ns,0.371405
 bulldog_a,synth_cells,63804
 bulldog_a,timed_endpoints,65842
 bulldog_a,wire_length_um,4.06165e+06
+bulldog_a_eco,bench_frame_cycles,512
+bulldog_a_eco,bench_frame_latency,31
+bulldog_a_eco,bench_readout_cycles,1035
+bulldog_a_eco,cell_area_um2,1.16485e+06
+bulldog_a_eco,core_area_um2,3.06808e+06
+bulldog_a_eco,die_area_um2,3.14985e+06
+bulldog_a_eco,excepted_endpoints,18210
+bulldog_a_eco,exceptions,7
+bulldog_a_eco,hold_slack_ns,0.103846
+bulldog_a_eco,max_delays_ns,7
+bulldog_a_eco,period_ns,7.142
+bulldog_a_eco,power_mw,93.6145
+bulldog_a_eco,setup_slack_ns,0.371063
+bulldog_a_eco,synth_cells,63840
+bulldog_a_eco,timed_endpoints,65842
+bulldog_a_eco,wire_length_um,4.06544e+06
 bulldog_b,bench_frame_cycles,512
 bulldog_b,bench_frame_latency,31
 bulldog_b,bench_readout_cycles,1035
@@ -31,3 +47,19 @@ bulldog_b,setup_slack_ns,0.208441
 bulldog_b,synth_cells,63804
 bulldog_b,timed_endpoints,65842
 bulldog_b,wire_length_um,3.96564e+06
+bulldog_b_eco,bench_frame_cycles,512
+bulldog_b_eco,bench_frame_latency,31
+bulldog_b_eco,bench_readout_cycles,1035
+bulldog_b_eco,cell_area_um2,1.17209e+06
+bulldog_b_eco,core_area_um2,2.85162e+06
+bulldog_b_eco,die_area_um2,2.93164e+06
+bulldog_b_eco,excepted_endpoints,18210
+bulldog_b_eco,exceptions,7
+bulldog_b_eco,hold_slack_ns,0.096027
+bulldog_b_eco,max_delays_ns,7
+bulldog_b_eco,period_ns,7.142
+bulldog_b_eco,power_mw,91.7793
+bulldog_b_eco,setup_slack_ns,0.208431
+bulldog_b_eco,synth_cells,63840
+bulldog_b_eco,timed_endpoints,65842
+bulldog_b_eco,wire_length_um,3.96901e+06

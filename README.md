@@ -11,67 +11,104 @@ ten SRAM macros, built in two outlines from one netlist: revision A, and revisio
 ![Revision A, routed](runs/bulldog_a_routed.png)
 
 Revision A after routing (run 11): SRAM rows along the south and north edges, the back-to-back trace
-banks through the middle, TopMetal1 supply straps across the core. Revision B's routed layout is in
-`runs/bulldog_b_routed.png`.
+banks through the middle, TopMetal1 supply straps across the core. Revision B's routed layout of
+release 1.1 is in `runs/bulldog_b_routed.png`.
 
 ## Status
 
-**Release 1.0 is not signed off.** Both revisions are routed to GDS from one scan-inserted netlist,
-and the sign-off command passes every check on both but one: the mutants catch 24 to 25 of 30 over
-all modules against a bar of 26, which stands in `signoff/pending` after three attempts
-(`runs/r09_mutant_proofs.rst`). Both revisions' verdict is SIGNOFF OPEN (runs 11 and 12), and the
-release runs with `--release` fail on that item (runs 13 and 14). Revision B's clock tree also misses
-the plan's spread budget in the project's own clock check (0.44 ns against 0.30 ns), a project item in
-`signoff/pending`; every other project check passes.
+**Neither release is signed off.** Release 1.1 is both revisions routed to GDS from one scan-inserted
+netlist, and release 1.2 is the same layouts after a functional ECO (a mask region now fails at its
+limit). On all four layouts the sign-off command passes every check but one, the mutant score: the
+draw over all modules catches 25 of 30 against a bar of 26. That row stands in `signoff/pending` with
+a reason that starts with `tool:`, because the score follows the machine's speed and not the design
+(`runs/r13_mutant_repeats.rst`). Runs on this machine gave 24 or 25, and a faster machine gave 26, where
+the pending row then has nothing to cover and the verdict turns from SIGNOFF OPEN to SIGNOFF FAIL. The
+record runs here gave SIGNOFF OPEN on all four configurations, and the release runs, where an open item
+fails, gave SIGNOFF FAIL on the mutants alone. Every project check passes on all four layouts.
 
-The figures below come from the whole sign-off of record, `make signoff` on a clean clone of commit
-a215750 with the locked limits beside it (runs 11 and 12, `runs/signoff.csv`), and the project's
-checks on the same layouts at commit bc43a48, which changed only the checks (run 11b). Release 1.0
-is the hand-off of those layouts. The RTL is frozen at commit 549f474.
+Revision B's clock tree now meets the plan: the readout clock gate's registers north of the middle
+pair get a branch of their own, and the spread at the flops fell from 0.442 ns to 0.165 ns
+(`runs/r14_revision_b_tree.rst`).
+
+The figures below come from the whole sign-off runs of record on a clean clone with an empty HOME and
+the locked limits beside it (`runs/signoff.csv`): revision A in run 19 at commit d0fdd0a, revision B in
+run 20 at commit 18dbba7, and the ECO layouts in runs 23 and 24 at commit 76fe4df. Each layout is the
+same, bit for bit, at every one of these commits, and revision A's also at release 1.0's commit
+a215750. The project's checks ran on all four layouts at commit 18dbba7 (run 20b).
+
+### Release 1.1 (revisions A and B)
 
 | target (specification) | limit | revision A | revision B | from |
 |---|---|---|---|---|
 | frame latency, last sample to bin 0 | at most 40 cycles, fixed | 31 on every frame | 31 | `bench_frame_latency` |
 | throughput | one frame every 512 cycles | 512 | 512 | `bench_frame_cycles` |
 | readout pass | about 1,100 cycles | 1,035 | 1,035 | `bench_readout_cycles` |
-| setup, 7.142 ns, slow corner, 0.21 ns, 5% OCV (worst mode) | at least 0 | +0.371 ns | +0.243 ns | sign-off `slack`, runs 11, 12 |
-| hold, fast corner (worst corner) | at least 0 | +0.104 ns | +0.097 ns | sign-off `slack`, runs 11, 12 |
+| setup, 7.142 ns, slow corner, 0.21 ns, 5% OCV (worst mode) | at least 0 | +0.371 ns | +0.208 ns | sign-off `slack`, runs 19, 20 |
+| hold, fast corner (worst corner) | at least 0 | +0.104 ns | +0.096 ns | sign-off `slack`, runs 19, 20 |
 | port budgets (west 2.9, east 3.2, south 3.6 ns) | met | met | met | sign-off `sdc`, `slack` |
-| static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.12% (1.40 mV) | sign-off `ir` |
+| static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.14% (1.66 mV) | sign-off `ir` |
 | DRC (the kit's main rules), LVS | clean | 0, clean | 0, clean | sign-off `drc`, `lvs` |
 | die area (locked goal) | A 3,150,000, B 2,932,000 um² | 3,149,849 um² | 2,931,637 um² | sign-off `goals` |
 | outline, twice as wide as tall (B: 7% strip off the north) | | 2,509.92 x 1,254.96 um | 2,509.92 x 1,168.02 um | floorplan stage |
-| utilization | 49% (A), about 55% (B) | 48.86% | 54.14% | `make utilization`, run 11b |
+| utilization | 49% (A), about 55% (B) | 48.85% | 54.14% | `make utilization`, run 20b |
 | west, east, south pins of B against A | unmoved | | none moved | `make compare-pins`, `make check-views` |
-| clock arrival spread at the flops | 0.30 ns (plan) | 0.184 ns | **0.442 ns, open** | `make clock-skew`, run 11b |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | **24 of 30, open** / 16 of 20 | **25 of 30, open** / 16 of 20 | sign-off `mutants` |
+| clock arrival spread at the flops | 0.30 ns (plan) | 0.184 ns | 0.165 ns | `make clock-skew`, run 20b |
+| latest clock arrival, functional mode | 2.5 ns (plan) | 2.390 ns | 2.379 ns | `make clock-skew`, run 20b |
+| sign-off skew figure, port-register skew | | 0.185, 0.100 ns | 0.183, 0.108 ns | sign-off `clocks` |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 16 of 20 | sign-off `mutants` |
 | cells | about 33,000 (estimate) | 63,804 synthesized, LANES = 2 | same netlist | sign-off `size` |
-| power, sustained workload | | 93.6 mW | 93.3 mW | sign-off `power` |
+| power, sustained workload | | 93.6 mW | 91.8 mW | sign-off `power` |
 
-The same draw of mutants caught 25 of 30 on revision A in run 10: one mutant is set aside only when
-its analysis ends in time, and in run 11 the machine also ran the extra DRC rules.
+### Release 1.2 (functional ECO on both revisions)
+
+The ECO adds the logic of the new rule to release 1.1's routed databases and leaves pins, placement,
+scan chains and clock tree as released (runs 23 and 24, `runs/r16_eco_mask_rule.rst`).
+
+| target (specification or ECO goal) | limit | revision A | revision B | from |
+|---|---|---|---|---|
+| mask rule: a peak equal to its limit fails | the new cases pass | pass on the copy, fail on the frozen RTL | same copy | `make eco-bench-patched`, `eco-bench-frozen` |
+| equal to the patched synthesis; other registers equal to release 1.1 | proved | proved | proved | sign-off `equiv`, `make eco-proof` |
+| pins, pin order, outline, placement, clock tree, ports as released | unchanged | unchanged | unchanged | sign-off `frozen` |
+| cells added, removed, moved (ECO goals) | at most 125, 105, 0 | 112, 84, 0 | 102, 87, 0 | sign-off `frozen`, `goals` |
+| nets rerouted (ECO goal) | at most 450 | 375 | 362 | sign-off `frozen`, `goals` |
+| setup, worst mode, slow corner | at least 0 | +0.371 ns | +0.208 ns | sign-off `slack`, runs 23, 24 |
+| hold, fast corner | at least 0 | +0.104 ns | +0.096 ns | sign-off `slack`, runs 23, 24 |
+| static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.14% (1.66 mV) | sign-off `ir` |
+| DRC (the kit's main rules), LVS, antennas | clean | 0, clean, clean | 0, clean, clean | sign-off `drc`, `lvs`, `antenna` |
+| clock arrival spread at the flops | 0.30 ns (plan) | 0.185 ns | 0.165 ns | `make eco-project-checks`, run 20b |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 17 of 20 | sign-off `mutants` |
+| frame latency, throughput, readout pass | 40, 512, about 1,100 cycles | 31, 512, 1,035 | 31, 512, 1,035 | sign-off `bench` |
+| power, sustained workload | | 93.6 mW | 91.8 mW | sign-off `power` |
 
 What is not covered: the kit's extra DRC rules and density are not part of the sign-off
-configuration, but the extra rules were run once on each final GDS and passed with no marker (runs
-15 and 16), while density was not checked; the SRAMs are
-black boxes in DRC and LVS; the sign-off `rtl` check rests on random cycles for 609 of 29,977
-compare points in the twiddle multipliers. The hand-off views (`make handoff`) are built and
-checked, but the IQ capture controller owner's acceptance of revision B's LEF is outside this
+configuration. The extra rules were run once on each layout of release 1.0 and passed with no marker
+(runs 15 and 16), but not on release 1.1's revision B or on the ECO layouts, and density was not
+checked. The SRAMs are black boxes in DRC and LVS. The sign-off `rtl` check rests on random cycles for
+609 of 29,977 compare points in the twiddle multipliers. The hand-off views of all four layouts are
+built and checked, but the IQ capture controller owner's acceptance of revision B's LEF is outside this
 repository and has not been given.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the hand-off of the layouts of runs 11 and 12, built from commit a215750 (RTL frozen
-at 549f474). It is not signed off: the release bars fail on the open mutant score (runs 13 and 14,
-`runs/r12_release.rst`). To rebuild it as a new user would, on a clean clone with an empty HOME:
+Release 1.0 (commit a215750) was the hand-off of runs 11 and 12 (`runs/r12_release.rst`).
 
-    make signoff     # both revisions to GDS, signoff run --record on each, the project's checks
-    make handoff     # GDS, LEF, netlist, SDC, Liberty and SPEF of each revision, then their check
-    make release     # signoff run --release on both revisions
+Releases 1.1 and 1.2 are built from commit 76fe4df; later commits change only records and documents.
+Release 1.1 is revision A as in release 1.0 and revision B with its new clock tree. Release 1.2 is the
+functional ECO of both: from release 1.2 a mask region
+fails when its peak reaches its limit (`doc/interface.rst`, readout). The RTL, scripts and settings of
+release 1.1 stay frozen; the change stands as patches in `eco/`, which make applies to a copy, and the
+ECO edits release 1.1's routed databases (`runs/r16_eco_mask_rule.rst`). To rebuild both as a new user
+would, on a clean clone with an empty HOME:
 
-Each revision's figures of record, what was run and what was not, and the views built are in
-`runs/r10_revision_a.rst` and `runs/r11_revision_b.rst`; chip integration reads
-`doc/integration.rst`.
+    make signoff     # release 1.1 to GDS, the ECO of release 1.2 with its proofs, signoff run --record
+                     # on all four configurations, and the project's checks on all four layouts
+    make handoff     # release 1.1's GDS, LEF, netlist, SDC, Liberty and SPEF of each revision, checked
+    make eco-handoff # the same views of release 1.2's layouts, checked
+    make release RELEASE_CONFIGS="bulldog_a bulldog_b"          # release bars, release 1.1
+    make release RELEASE_CONFIGS="bulldog_a_eco bulldog_b_eco"  # release bars, release 1.2
+
+The record and release runs of release 1.1 are in `runs/r15_release_1_1.rst`, and those of release 1.2
+in `runs/r16_eco_mask_rule.rst`. Chip integration reads `doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -103,15 +140,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and
-revision A through scan stitching with the equivalence proof against the RTL, the floorplan checks of
-both revisions (with their failing case), the early sign-off of both placed revisions, and the
-project's own checks (scan shift, reset from unknown, pin comparison, clock budgets, hand-off views,
-with their failing cases).
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the design and bench
+checks of the patched copy of release 1.2 on both ECO configurations, synthesis and revision A through
+scan stitching with the equivalence proof against the RTL, the floorplan checks of both revisions (with
+their failing case), the early sign-off of both placed revisions, and the project's own checks (scan
+shift, reset from unknown, pin comparison, clock budgets, hand-off views, with their failing cases).
+Its mutant step can end either way on the same commit, as the status above says.
 
 Other targets: `make synth`, `make place REV=a|b`, `make route REV=a|b` (to GDS, ECO included),
-`make signoff` (both revisions to GDS, `signoff run --record` on each, then the project's checks on
-the routed layouts), `make release` (`signoff run --release` on both), `make handoff` (GDS, LEF,
-netlist, SDC, and Liberty and SPEF for the slow, typical and fast corners of each revision, then
-`make check-views`), `make picture REV=a|b`, `make routed-picture REV=a|b`, `make unit-counts`,
-`make project-checks`. Build results go to `build/`, which each checkout creates afresh.
+`make signoff`, `make release`, `make handoff` (GDS, LEF, netlist, SDC, and Liberty and SPEF for the
+slow, typical and fast corners of each revision, then `make check-views`), `make picture REV=a|b`,
+`make routed-picture REV=a|b`, `make unit-counts`, `make project-checks`, `make gate-sinks REV=a|b`
+(a clock gate's registers by side of the middle pair). For release 1.2: `make eco-src` (the patched
+copy), `make eco-synth`, `make eco-bench-patched` and `make eco-bench-frozen` (the new cases pass on the
+copy and fail on the frozen RTL), `make eco-layout-a|b`, `make eco-proof-a|b`, `make test-eco-proof`,
+`make eco-project-checks` and `make eco-handoff`. Build results go to `build/`, which each checkout
+creates afresh.
