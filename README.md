@@ -32,9 +32,9 @@ pair get a branch of their own, and the spread at the flops fell from 0.442 ns t
 
 The figures below come from the whole sign-off runs of record on a clean clone with an empty HOME and
 the locked limits beside it (`runs/signoff.csv`): revision A in run 19 at commit d0fdd0a, revision B in
-run 20 at commit 18dbba7, and the ECO layouts in runs 23 and 24 at commit 76fe4df. Each layout is the
-same, bit for bit, at every one of these commits, and revision A's also at release 1.0's commit
-a215750. The project's checks ran on all four layouts at commit 18dbba7 (run 20b).
+run 20 at commit 18dbba7, and the ECO layouts in runs 23 and 24 at commit 76fe4df. No commit after
+these changed an input of those layouts, and revision A's layout is bit for bit that of release 1.0
+(commit a215750). The project's checks ran on all four layouts at commit 18dbba7 (run 20b).
 
 ### Release 1.1 (revisions A and B)
 
@@ -94,11 +94,11 @@ Release 1.0 (commit a215750) was the hand-off of runs 11 and 12 (`runs/r12_relea
 
 Releases 1.1 and 1.2 are built from commit 76fe4df; later commits change only records and documents.
 Release 1.1 is revision A as in release 1.0 and revision B with its new clock tree. Release 1.2 is the
-functional ECO of both: from release 1.2 a mask region
-fails when its peak reaches its limit (`doc/interface.rst`, readout). The RTL, scripts and settings of
-release 1.1 stay frozen; the change stands as patches in `eco/`, which make applies to a copy, and the
-ECO edits release 1.1's routed databases (`runs/r16_eco_mask_rule.rst`). To rebuild both as a new user
-would, on a clean clone with an empty HOME:
+functional ECO of both: from release 1.2 a mask region fails when its peak reaches its limit (the
+interface specification, section on the readout). The RTL, scripts and settings of release 1.1 stay
+frozen; the change stands as patches in `eco/`, which make applies to a copy, and the ECO edits release
+1.1's routed databases (`runs/r16_eco_mask_rule.rst`). To rebuild both as a new user would, on a clean
+clone with an empty HOME:
 
     make signoff     # release 1.1 to GDS, the ECO of release 1.2 with its proofs, signoff run --record
                      # on all four configurations, and the project's checks on all four layouts
