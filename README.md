@@ -92,13 +92,13 @@ repository and has not been given.
 
 Release 1.0 (commit a215750) was the hand-off of runs 11 and 12 (`runs/r12_release.rst`).
 
-Releases 1.1 and 1.2 are built from commit 76fe4df; later commits change only records and documents.
-Release 1.1 is revision A as in release 1.0 and revision B with its new clock tree. Release 1.2 is the
-functional ECO of both: from release 1.2 a mask region fails when its peak reaches its limit (the
-interface specification, section on the readout). The RTL, scripts and settings of release 1.1 stay
-frozen; the change stands as patches in `eco/`, which make applies to a copy, and the ECO edits release
-1.1's routed databases (`runs/r16_eco_mask_rule.rst`). To rebuild both as a new user would, on a clean
-clone with an empty HOME:
+Releases 1.1 and 1.2 are built from commit 76fe4df; later commits change only records, documents and
+CI's package list. Release 1.1 is revision A as in release 1.0 and revision B with its new clock tree.
+Release 1.2 is the functional ECO of both: from release 1.2 a mask region fails when its peak reaches
+its limit (the interface specification, section on the readout). The RTL, scripts and settings of
+release 1.1 stay frozen; the change stands as patches in `eco/`, which make applies to a copy, and the
+ECO edits release 1.1's routed databases (`runs/r16_eco_mask_rule.rst`). To rebuild both as a new user
+would, on a clean clone with an empty HOME:
 
     make signoff     # release 1.1 to GDS, the ECO of release 1.2 with its proofs, signoff run --record
                      # on all four configurations, and the project's checks on all four layouts
