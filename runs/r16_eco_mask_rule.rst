@@ -108,7 +108,89 @@ failed as it must. Sign-off's ``equiv`` check proved each ECO netlist equal to t
 Sign-off
 --------
 
-EC_SIGNOFF
+Each ECO configuration has the locked limits of its revision, the patched copy's design description
+and synthesis, the ECO's layout, and a ``[frozen]`` table against release 1.1's DEF that keeps the
+pins, their order, the outline, the placement, the clock tree and the ports, with the removed cells
+listed under ``except``. Its goals bound the cells added (125: the patch's 102 and room for repair
+buffers), removed (105: the dead cells of either revision), moved (0) and the nets rerouted (450).
+The record runs, ``signoff run --record`` at commit 76fe4df in the clean clone of release 1.1::
+
+   run 23  SIGNOFF OPEN bulldog_a_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+   run 24  SIGNOFF OPEN bulldog_b_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - figure
+     - A, release 1.1 (run 19)
+     - A, ECO (run 23)
+     - B, release 1.1 (run 20)
+     - B, ECO (run 24)
+   * - cells added, removed, resized, moved
+     -
+     - 112, 84, 0, 0
+     -
+     - 102, 87, 0, 0
+   * - nets rerouted
+     -
+     - 375
+     -
+     - 362
+   * - frozen: pins, order, outline, placement, clock tree, ports
+     -
+     - 7 of 7 pass
+     -
+     - 7 of 7 pass
+   * - setup slack, func, slow
+     - +0.371 ns
+     - +0.371 ns
+     - +0.208 ns
+     - +0.208 ns
+   * - hold slack, fast
+     - +0.104 ns
+     - +0.104 ns
+     - +0.096 ns
+     - +0.096 ns
+   * - DRC (main rules), LVS, antennas
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+   * - IR drop, worst rail
+     - 0.11%
+     - 0.11%
+     - 0.14%
+     - 0.14%
+   * - equivalence with the patched synthesis
+     -
+     - 6 of 6 pass
+     -
+     - 6 of 6 pass
+   * - mutants, all modules / control
+     - 25 / 16
+     - 25 / 16
+     - 25 / 16
+     - 25 / 17
+
+Both ECOs keep their revision's setup and hold slack to within 1 ps: the worst paths lie outside the
+new logic. The mutant score is the only open item, under the pending
+rows ``bulldog_a_eco:mutants:all`` and ``bulldog_b_eco:mutants:all`` (r13).
+
+``make eco-project-checks`` passed on both ECO layouts (run 20b): reset from unknown on the patched
+synthesis, pins of B against A, scan shift through all eight chains, the clock budgets (spread 0.185 ns
+in A and 0.165 ns in B) and TopMetal2. ``make eco-handoff`` wrote both ECO revisions' views and passed
+``make check-views`` at all three corners. Their LEF pins equal release 1.1's, so nothing changes at
+the ports.
+
+The release runs, ``signoff run --release`` on both ECO configurations::
+
+   run 25  SIGNOFF FAIL bulldog_a_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   run 26  SIGNOFF FAIL bulldog_b_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+At a release an open item fails, so release 1.2 fails the release bars on the mutant score alone (25 of
+30 in both runs), as
+release 1.1 does, and it is not signed off.
 
 What was not run
 ----------------
