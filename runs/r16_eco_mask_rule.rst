@@ -189,8 +189,7 @@ The release runs, ``signoff run --release`` on both ECO configurations::
    run 26  SIGNOFF FAIL bulldog_b_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
 At a release an open item fails, so release 1.2 fails the release bars on the mutant score alone (25 of
-30 in both runs), as
-release 1.1 does, and it is not signed off.
+30 in both runs), as release 1.1 does, and it is not signed off.
 
 What was not run
 ----------------
