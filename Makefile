@@ -293,3 +293,4 @@ route: gds
 # ECO
 include eco/source.mk
 include eco/layout.mk
+include eco/metal_source.mk

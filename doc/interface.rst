@@ -285,6 +285,9 @@ The mask rule holds from release 1.2, because the product's test specification c
 reaches its limit as a failure. In releases 1.0 and 1.1 a region fails only when its peak is greater
 than its limit, so a peak equal to the limit passes.
 
+The mask flag in bit 21 of the status word holds from release 1.4. In releases up to 1.3 that bit
+reads 0.
+
 East words
 ----------
 
@@ -312,7 +315,7 @@ East words
      - [15:0] value, [27:16] address, [31:28] space, [47:32] zero
    * - 5
      - status
-     - [15:0] sweep count, [16] ``swp_overrun``, [20:17] passes *N*, [47:21] zero
+     - [15:0] sweep count, [16] ``swp_overrun``, [20:17] passes *N*, [21] mask failed, [47:22] zero
 
 The frame number counts frames from reset, flush frames included, modulo 8.
 
@@ -331,6 +334,9 @@ Readout words
 Each pass gives, in this order and one word a cycle: the trace points 0 to 1023 (pass 0 only, when
 OUTPUTS bit 1 is set), the channel powers of the pass's channels in channel order, and in pass 0 the
 mask result of every enabled region in region order. After the last pass one status word follows.
+Its bit 21 is 1 when a mask result of this readout has its fail bit set, and 0 otherwise, so it reads
+0 when no region is enabled. It is cleared when the readout begins, and a status word that follows
+the last mask result in the next cycle includes that result.
 A pass, from its first to its last word, takes at most 1,100 cycles. The sweep count counts sweep
 markers that ended a sweep, from reset, modulo 65,536.
 
