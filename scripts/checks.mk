@@ -18,7 +18,7 @@ CLOCK_BUDGETS  := SPREAD_BUDGET=0.30 MACRO_SPREAD_BUDGET=0.35
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CASES          := tests/cases
 
-.PHONY: project-checks eco-project-checks scan-shift reset-x compare-pins utilization clock-skew top-metal \
+.PHONY: project-checks eco-project-checks spare-project-checks spare-floorplan test-spare-checks scan-shift reset-x compare-pins utilization clock-skew top-metal \
         test-project-checks test-scan-shift test-reset-x test-compare-pins test-utilization \
         test-clock-skew test-top-metal
 
@@ -26,7 +26,8 @@ CASES          := tests/cases
 scan-shift:
 	@echo "scan shift, revision $(REV), $(SCAN_NETLIST)"
 	@$(PYTHON) scripts/check_scan_shift --netlist $(SCAN_NETLIST) --chains $(LAYOUT)/scan_stitch.chains \
-	  --bench scripts/scan_shift_tb.sv --simulator "$(RUN_SIM)" --log $(CHECKS_OUT)/$(REV)/scan_shift.log
+	  --bench scripts/scan_shift_tb.sv --simulator "$(RUN_SIM)" --log $(CHECKS_OUT)/$(REV)/scan_shift.log \
+	  $(if $(SPARES),--spares $(SPARES))
 
 # RESET FROM UNKNOWN
 reset-x:
@@ -44,7 +45,7 @@ compare-pins:
 utilization:
 	@echo "utilization, revision $(REV)"
 	@$(PYTHON) scripts/check_utilization --def $(UNREPAIRED) --settings $(SETTINGS) \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(if $(SPARES),--spares $(ROUTED_DEF) $(SPARES))
 
 # CLOCK SKEW AND INSERTION DELAY
 # One run a mode, each with the clock that the mode times.
@@ -111,6 +112,34 @@ eco-project-checks:
 	if [ -n "$$failed" ]; then echo "ECO project checks failed:$$failed"; exit 1; fi; \
 	echo "ECO project checks passed"
 
+# The same checks on the layouts with spare cells, which know the spares by their name prefix, and the
+# floorplan and scan targets on the routed layouts. Utilization adds the spare cells to the cells before
+# repair.
+SPARES_CHECKED := spare_
+
+spare-project-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory CHECKS_OUT=$(CHECKS_OUT)/spare RESET_NETLIST=$(ECO_NETLIST) reset-x || failed="$$failed reset-x"; \
+	echo "pin comparison, spare cells"; \
+	$(PYTHON) scripts/compare_pins --reference $(SPARE)/a/final.def --revision $(SPARE)/b/final.def \
+	  --settings flow/settings_a.tcl || failed="$$failed compare-pins"; \
+	for rev in a b; do \
+	  mkdir -p $(CHECKS_OUT)/spare/$$rev; \
+	  for check in spare-floorplan scan-shift utilization clock-skew top-metal; do \
+	    $(MAKE) --no-print-directory REV=$$rev CHECKS_OUT=$(CHECKS_OUT)/spare SPARES=$(SPARES_CHECKED) \
+	      SCAN_NETLIST=$(SPARE)/$$rev/final.v ROUTED_DEF=$(SPARE)/$$rev/final.def ROUTED_GDS=$(SPARE)/$$rev/final.gds \
+	      $$check || failed="$$failed $$check-$$rev"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spare project checks failed:$$failed"; exit 1; fi; \
+	echo "spare project checks passed"
+
+spare-floorplan:
+	@echo "floorplan and scan targets, revision $(REV), $(ROUTED_DEF)"
+	@$(PYTHON) scripts/check_floorplan --def $(ROUTED_DEF) --cells $(UNREPAIRED) --settings $(SETTINGS) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --spares $(SPARES_CHECKED) \
+	  $(if $(filter b,$(REV)),--reference $(BUILD)/a/detail_place.def)
+
 # BAD INPUTS
 # Each check must fail on its case, with the message that names the fault.
 define expect_failure
@@ -166,7 +195,17 @@ test-top-metal:
 	  --gds $(CASES)/top_metal_bad/layout.gds.txt --top $(TOP),\
 	  '2 shapes on TopMetal2' 'TopMetal1 lines 4.000 um apart' 'TopMetal2 lines 3.000 um apart' 'FAIL top metal')
 
-test-project-checks: test-scan-shift test-reset-x test-compare-pins test-utilization test-clock-skew test-top-metal
+test-spare-checks:
+	$(call expect_failure,spare_on_chain,$(PYTHON) scripts/check_floorplan --def $(CASES)/spare_on_chain/layout.def \
+	  --settings flow/settings_a.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --spares $(SPARES_CHECKED),\
+	  'spare flop spare_0_flop_0 lies on a chain' 'spare flop spare_0_flop_1 pin SCD is not tied low' 'FAIL scan chains')
+	$(call expect_failure,spare_in_chain,$(PYTHON) scripts/check_scan_shift --netlist $(CASES)/bad_scan_chain/netlist.v \
+	  --chains $(CASES)/spare_in_chain/chains --bench scripts/scan_shift_tb.sv --simulator "$(RUN_SIM)" \
+	  --log $(CHECKS_OUT)/cases/spare_in_chain.sim.log --spares $(SPARES_CHECKED),\
+	  'chain 2 lists spare flop spare_0_flop_0' 'FAIL scan shift')
+
+test-project-checks: test-scan-shift test-reset-x test-compare-pins test-utilization test-clock-skew test-top-metal \
+                     test-spare-checks
 
 # HAND-OFF VIEWS
 # LEF, SDC and timing models of both revisions against the routed layouts and the timer, one timer
