@@ -214,11 +214,14 @@ release:
 	done; \
 	exit $$status
 
-# The patched copy of release 1.2 through the design and bench checks of both ECO configurations.
+# The patched copies through the design and bench checks of every later release's configurations:
+# release 1.2's copy serves releases 1.2 and 1.3, and release 1.4 has its own.
+FUNCTION_CONFIGS := bulldog_a_eco bulldog_b_eco bulldog_a_spare bulldog_b_spare
+
 eco-function-check: eco-src
-	@for rev in a b; do \
-	  $(SIGNOFF) run signoff/bulldog_$${rev}_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
-	    --out $(SIGNOFF_OUT)/ci_eco_$$rev || exit 1; \
+	@for config in $(FUNCTION_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    --out $(SIGNOFF_OUT)/ci_$$config || exit 1; \
 	done
 
 # CI
