@@ -216,16 +216,16 @@ release:
 
 # The patched copies through the design and bench checks of every later release's configurations:
 # release 1.2's copy serves releases 1.2 and 1.3, and release 1.4 has its own.
-FUNCTION_CONFIGS := bulldog_a_eco bulldog_b_eco bulldog_a_spare bulldog_b_spare
+FUNCTION_CONFIGS := bulldog_a_eco bulldog_b_eco bulldog_a_spare bulldog_b_spare bulldog_a_metal bulldog_b_metal
 
-eco-function-check: eco-src
+eco-function-check: eco-src metal-src
 	@for config in $(FUNCTION_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
 	    --out $(SIGNOFF_OUT)/ci_$$config || exit 1; \
 	done
 
 # CI
-CI_STEPS := model-check function-check eco-function-check ci-flow test-check-floorplan check-floorplan-a \
+CI_STEPS := model-check function-check eco-function-check ci-flow test-check-floorplan test-compare-layers check-floorplan-a \
             check-floorplan-b early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks \
             test-check-views
 
@@ -297,3 +297,4 @@ route: gds
 include eco/source.mk
 include eco/layout.mk
 include eco/metal_source.mk
+include eco/layers.mk

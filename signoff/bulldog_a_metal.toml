@@ -1,0 +1,120 @@
+include = "signoff/bulldog_a.limits.toml"
+design = "build/metal/src/design.json"
+
+[files]
+synth = "build/metal/synth/bulldog_acp.v"
+def = "build/metal/a/final.def"
+gds = "build/metal/a/final.gds"
+
+# Release 1.3's routed layout is the start. The change is made in Metal1 to Metal4 and Via1 to Via3
+# alone, so every base layer and every layer listed here stays as released.
+[frozen]
+start = "build/metal/a/start.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["Cont", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan; the RTL declares the scan ports and ties the chain ends low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift mode the synchronizer is bypassed and the reset pin drives the flops' resets directly; the tester holds it inactive while shifting"
+
+# The kit's extra DRC rules run on one core each and took over half an hour on this die; the main
+# rules run in full, as at a release of a block over 10,000 cells.
+[decks]
+extra_rules = false
+
+[power]
+mode = "func"
+
+# Ports in the mode where they carry no traffic. The specification budgets each port only in its own
+# mode. These entries state the budgets that the SDC gives elsewhere, so that no path is unconstrained.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.1, 3.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "ddc_*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+
+[[timing.port]]
+name = "swp_trigger"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+
+[[timing.port]]
+name = "swp_gate"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "swp_overrun"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# METAL-ONLY CHANGE
+[[goal]]
+figure = "cells_added"
+max = 0          # the change uses release 1.3's spare cells alone
+
+[[goal]]
+figure = "cells_removed"
+max = 0          # spares and tie cells stay, used or not
+
+[[goal]]
+figure = "cells_moved"
+max = 0          # the base layers are those of release 1.3
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60         # the nets of the patch and the tie nets that lose a load; no other net is routed
+
+# A Metal5 wire added to a copy of the layout must fail the held layers.
+[[fault]]
+name = "metal5_wire"
+build = "python3 tests/faults/metal5_wire build/metal/a/final.def"
+fails = "frozen"
