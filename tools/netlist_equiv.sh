@@ -71,15 +71,20 @@ if comparison.get("differences_truncated"):
 for difference in comparison.get("differences", []):
     print(difference["golden"].rsplit(":", 1)[0])
 PYTHON
-# Registers that only one netlist has, such as spare flops, are left out of the proof and counted.
-python3 - report.json <<'PYTHON'
+# Registers that only one netlist has, such as spare flops, are left out of the proof and counted. A
+# proof without that count is no proof.
+python3 - report.json <<'PYTHON' > registers.txt
 import json, sys
-registers = json.load(open(sys.argv[1])).get("registers")
-if registers is None or len(registers.get("unpaired", [])) != 2:
-    sys.exit("the report gives no count of paired registers")
-first, second = registers["unpaired"]
-print(f"registers: {registers['paired']} paired, {first} only in the first netlist, {second} only in the second")
+registers = json.load(open(sys.argv[1])).get("registers") or {}
+if len(registers.get("unpaired", [])) == 2:
+    first, second = registers["unpaired"]
+    print(f"registers: {registers['paired']} paired, {first} only in the first netlist, {second} only in the second")
 PYTHON
+cat registers.txt
+if [ $status -eq 0 ] && [ ! -s registers.txt ]; then
+  echo "equivalence: no proof, the report gives no count of paired registers"
+  exit 2
+fi
 case $status in
   0) echo "equivalence: proved" ;;
   1) echo "equivalence: $(wc -l < differences.txt) points differ"; sed 's/^/differs: /' differences.txt; exit 1 ;;
