@@ -225,8 +225,8 @@ eco-function-check: eco-src metal-src
 	done
 
 # CI
-CI_STEPS := model-check function-check eco-function-check ci-flow test-check-floorplan test-compare-layers check-floorplan-a \
-            check-floorplan-b early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks \
+CI_STEPS := model-check function-check eco-function-check ci-flow test-check-floorplan test-compare-layers \
+            test-spare-coverage check-floorplan-a check-floorplan-b early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks \
             test-check-views
 
 scan-shift-a scan-shift-b: scan-shift-%:
@@ -297,4 +297,5 @@ route: gds
 include eco/source.mk
 include eco/layout.mk
 include eco/metal_source.mk
+include eco/spare.mk
 include eco/layers.mk

@@ -100,7 +100,7 @@ output_ns = [0.0, 10.0]
 # SPARE CELLS
 [[goal]]
 figure = "cells_added"
-max = 1100       # about 45 groups of 22 cells (16 spares and 6 tie cells), with room for a few more groups
+max = 1250       # 55 groups in A and 56 in B of 22 cells (16 spares and 6 tie cells), as coverage needs them
 
 [[goal]]
 figure = "cells_removed"
