@@ -20,7 +20,7 @@ UNREPAIRED := $(LAYOUT)/$(if $(filter b,$(REV)),global_place,scan_stitch).def
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: FORCE signoff release eco-function-check handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
+.PHONY: FORCE signoff record release eco-function-check handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
 FORCE:
 
 # SYNTHESIS
@@ -182,11 +182,14 @@ early-a early-b: early-%:
 	  --out $(SIGNOFF_OUT)/ci_early_$*
 
 # WHOLE SIGN-OFF
-# Both revisions to GDS (release 1.1), then the functional ECO of release 1.2 on each routed database
-# with its proofs. The sign-off command then runs on all four layouts, one at a time, with its figures
-# written to runs/signoff.csv, and the project's own checks follow on all four. Every step runs, and the
-# target fails if any of them failed.
-SIGNOFF_CONFIGS := bulldog_a bulldog_b bulldog_a_eco bulldog_b_eco
+# Both revisions to GDS (release 1.1), then on each routed database the functional ECO of release 1.2
+# and the spare cells of release 1.3, each with its proofs and failing cases. The sign-off command then
+# runs on every layout, SIGNOFF_SIDE_BY_SIDE configurations at a time with SIGNOFF_CORES threads each,
+# every run in its own folder with its log beside it, and the project's own checks follow on all
+# layouts. Every step runs, and the target fails if any of them failed. make record runs the same
+# configurations one at a time with --record, which renews runs/signoff.csv.
+SIGNOFF_CONFIGS      := bulldog_a bulldog_b bulldog_a_eco bulldog_b_eco bulldog_a_spare bulldog_b_spare
+SIGNOFF_SIDE_BY_SIDE ?= 1
 
 signoff:
 	@$(MAKE) --no-print-directory REV=a route
@@ -195,16 +198,31 @@ signoff:
 	$(MAKE) --no-print-directory eco-layout-a eco-layout-b || status=1; \
 	$(MAKE) --no-print-directory eco-proof-a eco-proof-b || status=1; \
 	$(MAKE) --no-print-directory REV=a test-eco-proof || status=1; \
+	$(MAKE) --no-print-directory spare-layout-a spare-layout-b || status=1; \
+	$(MAKE) --no-print-directory spare-proof-a spare-proof-b || status=1; \
+	$(MAKE) --no-print-directory REV=a test-spare-proof || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_SIDE_BY_SIDE) -I CONFIG sh -c \
+	  '$(SIGNOFF) run signoff/CONFIG.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT)/CONFIG.log 2>&1; tail -1 $(SIGNOFF_OUT)/CONFIG.log' \
+	  || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	  tail -1 $(SIGNOFF_OUT)/$$config.log | grep -qE "^SIGNOFF (PASS|OPEN)" || status=1; \
 	done; \
 	$(MAKE) --no-print-directory project-checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory eco-project-checks || status=1; \
+	$(MAKE) --no-print-directory spare-project-checks || status=1; \
+	exit $$status
+
+record:
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	done; \
 	exit $$status
 
 # RELEASE
 # The release bars on the layouts of record, each run in a folder of its own: release 1.1 with
-# RELEASE_CONFIGS="bulldog_a bulldog_b", release 1.2 with the two ECO configurations.
+# RELEASE_CONFIGS="bulldog_a bulldog_b", release 1.2 with the two ECO configurations, and so on.
 RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
 
 release:
