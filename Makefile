@@ -317,3 +317,4 @@ include eco/layout.mk
 include eco/metal_source.mk
 include eco/spare.mk
 include eco/layers.mk
+include eco/metal.mk
