@@ -47,9 +47,10 @@ foreach line [split $annotation "\n"] {
     if {$object eq ""} {
       set object [get_ports -quiet $name]
     }
+    # An open output, such as a spare cell's, has a net of no pins at all.
     set net [get_nets -quiet -of_objects $object]
     if {$net ne ""} {
-      set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+      set loads [expr {max(0, [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1)}]
     }
     puts "view: unannotated $name loads $loads"
   }
