@@ -137,3 +137,69 @@ their own. Each is covered by the bench runs named, which all pass.
        space, a trigger acting before a word at its edge
      - the specification left these open
      - ``readback``, ``overrun``, ``segments``
+
+Review of the spare-cell and metal-only plan
+--------------------------------------------
+
+The plan's section on spare cells and metal-only changes (releases 1.3 and 1.4) had a review of its
+own, by one reviewer with no part in it, against the requirements, the built project and the sign-off
+command's notes. Each finding is fixed in the plan and names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Release 1.3 holds the clock tree frozen against release 1.2's DEF. The spare flops' clock pins
+       are tied low, but sign-off counts every instance with a clock pin as a sink of the tree, so
+       each spare flop is reported as added and ``frozen`` fails in both revisions.
+     - blocks sign-off
+     - The spare flops are listed under the frozen table's ``except``, with the reason that their
+       clock pins are tied.
+     - ``frozen`` in the record runs of ``bulldog_a_spare`` and ``bulldog_b_spare`` (runs 29 and 30, passed, with 110 and 112 spare flops excepted)
+   * - S2
+     - Release 1.4 listing its changed layers (Metal1 to Metal4, Via1 to Via3) under ``[frozen]
+       layers`` would fail at the first new Metal2 wire, since sign-off holds every listed layer
+       unchanged.
+     - blocks sign-off
+     - ``layers`` lists the held layers: Cont, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2.
+     - ``frozen`` in the runs of ``bulldog_a_metal`` and ``bulldog_b_metal``, and their fault
+       ``metal5_wire``, a Metal5 wire on a copy that ``frozen`` must fail. Open: release 1.4 is not signed off; ``frozen`` alone passed on both first metal layouts (run 34), and the fault has not run
+   * - S3
+     - Every leaf of the clock tree was built to the fanout limit of 8, so the flag flop's clock pin
+       on the nearest leaf of the readout gate's tree makes a ninth load and the electrical check
+       fails. The reset tree and some data nets of the patch are the same, and no buffer may be added.
+     - blocks sign-off
+     - A net at 8 loads takes no new load. The clock and reset pins join the nearest leaf with a
+       free load, and the skew to the status and mask registers is checked. A spare ``buf_4`` takes
+       over one load of a full data net. The spare stage lists the nearest free clock and reset
+       leaves of each group.
+     - the leaf lists of the spare stage (runs 29 and 30); the leaf, its loads and the flag's arrival and
+       skew on the first metal layouts (run 34). Open: ``electrical`` on the metal layouts has not run
+   * - S4
+     - Release 1.2's ECO routing rerouted about 150 untouched neighbours per revision. Metal5
+       carries every net across the middle pair, so a rerouted neighbour changes Metal5 or Via4.
+       Lowering the top layer on the routed database stops at the old guides.
+     - blocks the release
+     - The changed nets are routed in a session of their own from release 1.3's DEF, every other net
+       held as special wiring and Metal4 the top layer, and their wiring is spliced into the patched
+       DEF.
+     - ``make compare-layers`` on both revisions (run 36, passed, Metal1 to Metal4 and Via1 to Via3 alone), and ``frozen`` with the held layers (run 34, passed)
+   * - S5
+     - Twenty groups outside the east end cannot keep every cell of revision A within 200 um: A has
+       23 places holding cells that are over 400 um apart and over 234 um from the east end.
+     - blocks the release
+     - The number of groups follows from coverage, about 45 with 20 at the east end. The stage fails
+       when a cell lies over 200 um from a whole group.
+     - ``make spare-coverage`` on both spare layouts (runs 29 and 30: 196.0 and 195.9 um) and its
+       failing case ``make test-spare-coverage`` (in CI)
+
+The same review noted that the status word leaves in the cycle after the last mask word, so the flag
+is set from the mask-result valid and the comparator output. The bench case ``mask_flag`` ends with a
+sweep whose last enabled region is the only one failing, and release 1.3's RTL fails it on bit 21.

@@ -90,6 +90,12 @@ clock tree. Pin shapes, layers, coordinates, the outline, the obstructions and t
 so the checks above stand, and only the chip's antenna check needs the new file. The functional ECO of
 release 1.2 changes no pin and no port either.
 
+Release 1.3 adds spare-cell groups inside the block and changes nothing at its edge. The LEF of each
+revision is line for line that of release 1.2, the netlist's ports are the same, and the clock
+arrivals at the flops are those of release 1.2 (``runs/r17_spare_cells.rst``). The netlist and SPEF
+gain the spare cells, whose outputs are open, so the chip's timer sees about 900 more drivers without
+a load and without parasitics in each revision, beside the unused SRAM outputs.
+
 The owner's acceptance of revision B's LEF is recorded outside this repository.
 
 Power
@@ -162,7 +168,8 @@ The mean arrivals come from the whole sign-off of run 11 (revision A) and run 20
 release 1.1). The model figures come from the delivered timing models of the same layouts. B's tree
 of release 1.1 arrives about 0.3 ns later than release 1.0's, since its readout branch is no longer
 late and the rest of the tree is balanced to it, so the chip tree must deliver ``clk`` to B's pin that
-much earlier than before. The ECO of release 1.2 leaves the tree as it is.
+much earlier than before. The ECO of release 1.2 and the spare cells of release 1.3 leave the tree as
+it is.
 
 ``scan_clk`` is used only in scan shift mode. ``rst_n`` must be low for at least 4 cycles of
 ``clk``. The block ignores west words and triggers until edge *R* + 264 after the release, where *R*

@@ -363,6 +363,44 @@ holds, and two proofs cover the result: sign-off's ``equiv`` against the patched
 ``make eco-proof`` against the released netlist for every other register. Release 1.2's mask rule is
 the first such change (r16).
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 adds spare-cell groups to release 1.2's routed databases, so that a later change can be
+made in metal alone. A group holds three ``sg13g2_nand2_1``, three ``sg13g2_nor2_1``, three
+``sg13g2_inv_1``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1`` and ``sg13g2_buf_4``, and two ``sg13g2_sdfrbpq_1``, with five ``sg13g2_tielo``
+for the 35 inputs held low and one ``sg13g2_tiehi`` for the flops' ``RESET_B``: 22 cells. Clock pins
+are tied low, so the tree keeps its loads, and outputs are open. Spares are named
+``spare_G_TYPE_N``, set ``dont_touch`` and kept off the scan chains, and the project's scan, floorplan
+and utilization checks know them by that prefix.
+
+The number of groups follows from coverage. No standard cell may lie more than 200 um (Manhattan)
+from a whole group, which ``make spare-coverage`` measures on each layout and the stage enforces.
+About twenty groups go to the east end, where the readout engine, stitch control, configuration
+registers and output arbiter lie and late changes are likeliest, and the rest cover the logic bands
+and the west end, outside macro halos and the channels between macros. A group goes where no Metal1
+wire crosses its sites, so that the router moves few neighbours. On the released layouts the rule
+takes 55 groups in A (21 at the east end) and 56 in B (20), rather than the 45 first estimated, since
+the die is 2,510 um wide, not 2,135, and a logic band about 300 um tall lets one group cover only 120
+to 160 um of its length (``runs/r17_spare_cells.rst``). The stage places the groups with every
+released cell locked, takes fill out only under each group and puts it back after, and routes only
+the tie nets. Since the leaves of the clock and reset trees were built to the fanout limit of 8, the
+stage also lists, for each group, the nearest leaf of each gated clock and the nearest reset leaf
+that still have a free load.
+
+Release 1.4 is the first change made on those spares, in Metal1 to Metal4 and Via1 to Via3 alone. No
+cell is added, removed, resized or moved, and the fill stays, so every base layer is unchanged. The
+patch comes from the patched synthesis and is mapped onto the nearest spares of each revision. A net
+at 8 loads takes no new load, and a spare ``buf_4`` takes over one load of a full data net. The router
+moves the neighbours of the nets it routes, and Metal5 carries every net across the middle pair, so
+the changed nets are routed in a session of their own from release 1.3's DEF, with every other net
+held as special wiring and Metal4 as the top layer, and their wiring is spliced into the patched
+DEF. A layer comparison of the two releases' GDS lists the masks that changed and fails on any outside
+Metal1 to Metal4 and Via1 to Via3. The first layouts of release 1.4 keep every one of these rules but
+miss setup on the flag's path from the mask comparator in both revisions, since the nearest spare lies
+over 150 um from the comparator's last gate (``runs/r18_metal_only_change.rst``).
+
 Hand-off views
 --------------
 
