@@ -219,6 +219,51 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      - 0
      - 63,840, 1.172
      - r16
+   * - 29
+     - 79025f6
+     - A spare
+     - whole sign-off, recorded
+     - +0.371
+     - 0
+     - +0.104
+     -
+     - 0
+     - 63,840, 1.181
+     - r17
+   * - 30
+     - d5b12a7
+     - B spare
+     - whole sign-off, recorded
+     - +0.209
+     - 0
+     - +0.096
+     -
+     - 0
+     - 63,840, 1.189
+     - r17
+   * - 34
+     - a6f91d8
+     - A metal
+     - metal-only change, routed
+     - -0.332
+     - -0.634
+     - +0.071
+     -
+     -
+     - 63,774
+     - r18
+   * - 34
+     - a6f91d8
+     - B metal
+     - metal-only change, routed
+     - -0.635
+     - -1.230
+     - +0.040
+     -
+     -
+     - 63,774
+     - r18
+
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
 repair, which sets the outline, except from run 6 on, where it is the routed cell area that sign-off
 reports. From run 6 on, slack is sign-off's, with extracted parasitics, at the worst corner
@@ -233,4 +278,10 @@ final GDS, r10 and r11), run 17 (six mutants-only runs, r13), run 20b (the proje
 four layouts of releases 1.1 and 1.2, r15 and r16), runs 21 and 22 (``signoff run --release`` on
 release 1.1, r15) and runs 25 and 26 (``signoff run --release`` on release 1.2, r16). Run 9 stands for
 the series of B layouts in r08, and run 18 for the series in r14; each row gives the last of its
-series, which the next record run signed off.
+series, which the next record run signed off. Run 27 (a mutants-only run with sign-off 1.6d, r17),
+run 28 (A's first record run of release 1.3, SIGNOFF FAIL on the mutants before their pending row,
+r17), run 31 (the project's checks, proofs and hand-off views of release 1.3, r17), runs 32 and 33
+(the kit's extra DRC rules on release 1.3's GDS, r17), run 35 (a trial of release 1.4 with the flag
+set from the registered word, r18) and run 36 (the layer comparison of releases 1.3 and 1.4, r18)
+have no row of their own either. Run 34's slack is the stage's own, with its extraction, and its DRC
+was not run.

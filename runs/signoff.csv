@@ -31,6 +31,22 @@ bulldog_a_eco,setup_slack_ns,0.371063
 bulldog_a_eco,synth_cells,63840
 bulldog_a_eco,timed_endpoints,65842
 bulldog_a_eco,wire_length_um,4.06544e+06
+bulldog_a_spare,bench_frame_cycles,512
+bulldog_a_spare,bench_frame_latency,31
+bulldog_a_spare,bench_readout_cycles,1035
+bulldog_a_spare,cell_area_um2,1.18111e+06
+bulldog_a_spare,core_area_um2,3.06808e+06
+bulldog_a_spare,die_area_um2,3.14985e+06
+bulldog_a_spare,excepted_endpoints,18210
+bulldog_a_spare,exceptions,7
+bulldog_a_spare,hold_slack_ns,0.103792
+bulldog_a_spare,max_delays_ns,7
+bulldog_a_spare,period_ns,7.142
+bulldog_a_spare,power_mw,93.6241
+bulldog_a_spare,setup_slack_ns,0.370918
+bulldog_a_spare,synth_cells,63840
+bulldog_a_spare,timed_endpoints,65842
+bulldog_a_spare,wire_length_um,4.07849e+06
 bulldog_b,bench_frame_cycles,512
 bulldog_b,bench_frame_latency,31
 bulldog_b,bench_readout_cycles,1035
@@ -63,3 +79,19 @@ bulldog_b_eco,setup_slack_ns,0.208431
 bulldog_b_eco,synth_cells,63840
 bulldog_b_eco,timed_endpoints,65842
 bulldog_b_eco,wire_length_um,3.96901e+06
+bulldog_b_spare,bench_frame_cycles,512
+bulldog_b_spare,bench_frame_latency,31
+bulldog_b_spare,bench_readout_cycles,1035
+bulldog_b_spare,cell_area_um2,1.18865e+06
+bulldog_b_spare,core_area_um2,2.85162e+06
+bulldog_b_spare,die_area_um2,2.93164e+06
+bulldog_b_spare,excepted_endpoints,18210
+bulldog_b_spare,exceptions,7
+bulldog_b_spare,hold_slack_ns,0.096213
+bulldog_b_spare,max_delays_ns,7
+bulldog_b_spare,period_ns,7.142
+bulldog_b_spare,power_mw,91.7915
+bulldog_b_spare,setup_slack_ns,0.208579
+bulldog_b_spare,synth_cells,63840
+bulldog_b_spare,timed_endpoints,65842
+bulldog_b_spare,wire_length_um,3.98361e+06
