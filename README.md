@@ -16,25 +16,38 @@ release 1.1 is in `runs/bulldog_b_routed.png`.
 
 ## Status
 
-**Neither release is signed off.** Release 1.1 is both revisions routed to GDS from one scan-inserted
-netlist, and release 1.2 is the same layouts after a functional ECO (a mask region now fails at its
-limit). On all four layouts the sign-off command passes every check but one, the mutant score: the
-draw over all modules catches 25 of 30 against a bar of 26. That row stands in `signoff/pending` with
-a reason that starts with `tool:`, because the score follows the machine's speed and not the design
-(`runs/r13_mutant_repeats.rst`). Runs on this machine gave 24 or 25, and a faster machine gave 26, where
-the pending row then has nothing to cover and the verdict turns from SIGNOFF OPEN to SIGNOFF FAIL. The
-record runs here gave SIGNOFF OPEN on all four configurations, and the release runs, where an open item
-fails, gave SIGNOFF FAIL on the mutants alone. Every project check passes on all four layouts.
+**No release is signed off.** Release 1.1 is both revisions routed to GDS from one scan-inserted
+netlist, release 1.2 is the same layouts after a functional ECO (a mask region now fails at its
+limit), and release 1.3 adds spare-cell groups to release 1.2's layouts for later changes in metal
+alone. On all six layouts the sign-off command passes every check but one, the mutant score: the draw
+over all modules catches 25 of 30 against a bar of 26. That row stands in `signoff/pending` with a
+reason that starts with `tool:`, because the score follows the machine's speed and not the design
+(`runs/r13_mutant_repeats.rst`; tried again with sign-off 1.6d in run 27, with the same result). Runs
+on this machine gave 24 or 25, and a faster machine gave 26, where the pending row then has nothing to
+cover and the verdict turns from SIGNOFF OPEN to SIGNOFF FAIL. The record runs here gave SIGNOFF OPEN,
+and the release runs of releases 1.1 and 1.2, where an open item fails, gave SIGNOFF FAIL on the mutants
+alone. Every project check passes on all six layouts.
 
-Revision B's clock tree now meets the plan: the readout clock gate's registers north of the middle
-pair get a branch of their own, and the spread at the flops fell from 0.442 ns to 0.165 ns
-(`runs/r14_revision_b_tree.rst`).
+Release 1.4, the status word's mask-failed flag made in metal alone on release 1.3's spares, is open.
+Its stage keeps every rule of the plan (no cell added or moved, changes on Metal1 to Metal4 and Via1 to
+Via3 alone, as the layer comparison shows), but the flag's path from the mask comparator misses setup
+by 0.30 ns in A and 0.64 ns in B at the slow corner, since the nearest spare lies over 150 um from the
+comparator's last gate (`runs/r18_metal_only_change.rst`). Setting the flag from the registered mask
+word closes both revisions in a trial, but the plan asks for the comparator's output, so that choice
+is left open.
 
 The figures below come from the whole sign-off runs of record on a clean clone with an empty HOME and
 the locked limits beside it (`runs/signoff.csv`): revision A in run 19 at commit d0fdd0a, revision B in
-run 20 at commit 18dbba7, and the ECO layouts in runs 23 and 24 at commit 76fe4df. No commit after
-these changed an input of those layouts, and revision A's layout is bit for bit that of release 1.0
-(commit a215750). The project's checks ran on all four layouts at commit 18dbba7 (run 20b).
+run 20 at commit 18dbba7, the ECO layouts in runs 23 and 24 at commit 76fe4df, and the layouts with
+spare cells in runs 29 and 30 at commits 79025f6 and d5b12a7. No commit after these changed an input
+of those layouts, and revision A's layout of release 1.1 is bit for bit that of release 1.0 (commit
+a215750). The project's checks ran on the layouts of releases 1.1 and 1.2 at commit 18dbba7 (run 20b)
+and on those of release 1.3 at commit 79025f6 (run 31).
+
+![Revision A with its spare-cell groups](runs/bulldog_a_spare.png)
+
+Release 1.3's groups on revision A (run 29): the macros in green and a mark on each of the 55 groups,
+21 of them at the east end. Revision B's are in `runs/bulldog_b_spare.png`.
 
 ### Release 1.1 (revisions A and B)
 
@@ -80,35 +93,70 @@ scan chains and clock tree as released (runs 23 and 24, `runs/r16_eco_mask_rule.
 | frame latency, throughput, readout pass | 40, 512, about 1,100 cycles | 31, 512, 1,035 | 31, 512, 1,035 | sign-off `bench` |
 | power, sustained workload | | 93.6 mW | 91.8 mW | sign-off `power` |
 
+### Release 1.3 (spare cells on both revisions)
+
+The spare stage adds groups of 16 spare cells and 6 tie cells to release 1.2's routed layouts and
+leaves pins, placement, scan chains and clock tree as released (runs 29 and 30,
+`runs/r17_spare_cells.rst`).
+
+| target (specification, plan or goal) | limit | revision A | revision B | from |
+|---|---|---|---|---|
+| every cell within 200 um of a whole group | at most 200 um | 196.0 um | 195.9 um | `make spare-coverage`, the stage |
+| groups, cells added (goal) | about 45 groups (plan), at most 1,250 cells | 55, 1,210 | 56, 1,232 | the stage, sign-off `goals` |
+| cells removed, moved (goals) | 0, 0 | 0, 0 | 0, 0 | sign-off `frozen`, `goals` |
+| nets rerouted (goal) | at most 600 | 494 | 487 | sign-off `frozen`, `goals` |
+| pins, pin order, outline, placement, clock tree, ports as released | unchanged | unchanged, 110 spare flops excepted | unchanged, 112 spare flops excepted | sign-off `frozen` |
+| equal to release 1.2's patched synthesis; registers equal to release 1.2 | proved | proved | proved | sign-off `equiv`, `make spare-proof` |
+| setup, worst mode, slow corner | at least 0 | +0.371 ns | +0.209 ns | sign-off `slack` |
+| hold, fast corner | at least 0 | +0.104 ns | +0.096 ns | sign-off `slack` |
+| static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.14% (1.66 mV) | sign-off `ir` |
+| DRC (the kit's main rules), LVS, antennas | clean | 0, clean, clean | 0, clean, clean | sign-off `drc`, `lvs`, `antenna` |
+| the kit's extra DRC rules | clean | clean (run 32) | clean (run 33) | sign-off `drc` with the extra rules |
+| utilization with the spare cells | about +0.6 points (plan) | 49.59% (+0.73) | 54.96% (+0.83) | `make utilization`, run 31 |
+| clock arrival spread at the flops, latest arrival | 0.30, 2.5 ns (plan) | 0.185, 2.392 ns | 0.165, 2.379 ns | `make spare-project-checks`, run 31 |
+| spare flops off the scan chains, chains shift | all | 110 off, 8 chains pass | 112 off, 8 chains pass | `make spare-project-checks`, run 31 |
+| LEF against release 1.2 | pins unchanged | equal | equal | `make spare-handoff`, run 31 |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 17 of 20 | sign-off `mutants` |
+| power, sustained workload | | 93.6 mW | 91.8 mW | sign-off `power` |
+
 What is not covered: the kit's extra DRC rules and density are not part of the sign-off
-configuration. The extra rules were run once on each layout of release 1.0 and passed with no marker
-(runs 15 and 16), but not on release 1.1's revision B or on the ECO layouts, and density was not
-checked. The SRAMs are black boxes in DRC and LVS. The sign-off `rtl` check rests on random cycles for
-609 of 29,977 compare points in the twiddle multipliers. The hand-off views of all four layouts are
-built and checked, but the IQ capture controller owner's acceptance of revision B's LEF is outside this
-repository and has not been given.
+configuration. The extra rules were run once on each layout of release 1.0 (runs 15 and 16) and of
+release 1.3 (runs 32 and 33), but not on release 1.1's revision B or on release 1.2's layouts, and
+density was not checked. The SRAMs are black boxes in DRC and LVS. The sign-off `rtl` check rests on
+random cycles for about 600 of 29,977 compare points in the twiddle multipliers. The hand-off views of
+all six layouts are built and checked, but the IQ capture controller owner's acceptance of revision
+B's LEF is outside this repository and has not been given. `make signoff` over releases 1.1 to 1.3 as
+one command was not run; its steps ran one by one.
 
 ## Releases
 
 Release 1.0 (commit a215750) was the hand-off of runs 11 and 12 (`runs/r12_release.rst`).
 
-Releases 1.1 and 1.2 are built from commit 76fe4df; later commits change only records, documents and
-CI's package list. Release 1.1 is revision A as in release 1.0 and revision B with its new clock tree.
-Release 1.2 is the functional ECO of both: from release 1.2 a mask region fails when its peak reaches
-its limit (the interface specification, section on the readout). The RTL, scripts and settings of
-release 1.1 stay frozen; the change stands as patches in `eco/`, which make applies to a copy, and the
-ECO edits release 1.1's routed databases (`runs/r16_eco_mask_rule.rst`). To rebuild both as a new user
-would, on a clean clone with an empty HOME:
+Releases 1.1 and 1.2 are built from commit 76fe4df, and release 1.3 from commit 2bbbb1d; later
+commits change no input of their layouts. Release 1.1 is revision A as in release 1.0 and revision B
+with its new clock tree. Release 1.2 is the functional ECO of both: from release 1.2 a mask region fails
+when its peak reaches its limit (the interface specification, section on the readout). Release 1.3 is
+release 1.2 with spare-cell groups, and the same function. The RTL, scripts and settings of each
+release stay frozen; a later change stands as patches in `eco/`, which make applies to a copy, and its
+stage edits the earlier release's routed databases (`runs/r16_eco_mask_rule.rst`,
+`runs/r17_spare_cells.rst`). To rebuild them as a new user would, on a clean clone with an empty HOME:
 
-    make signoff     # release 1.1 to GDS, the ECO of release 1.2 with its proofs, signoff run --record
-                     # on all four configurations, and the project's checks on all four layouts
-    make handoff     # release 1.1's GDS, LEF, netlist, SDC, Liberty and SPEF of each revision, checked
-    make eco-handoff # the same views of release 1.2's layouts, checked
-    make release RELEASE_CONFIGS="bulldog_a bulldog_b"          # release bars, release 1.1
-    make release RELEASE_CONFIGS="bulldog_a_eco bulldog_b_eco"  # release bars, release 1.2
+    make signoff       # release 1.1 to GDS, the ECO of release 1.2 and the spare cells of release 1.3
+                       # with their proofs, the sign-off command on all six configurations, and the
+                       # project's checks on all six layouts (SIGNOFF_SIDE_BY_SIDE=N runs N at a time)
+    make record        # the same sign-off runs one at a time with --record, which renews runs/signoff.csv
+    make handoff       # release 1.1's GDS, LEF, netlist, SDC, Liberty and SPEF of each revision, checked
+    make eco-handoff   # the same views of release 1.2's layouts, checked
+    make spare-handoff # the same views of release 1.3's layouts, checked
+    make release RELEASE_CONFIGS="bulldog_a bulldog_b"              # release bars, release 1.1
+    make release RELEASE_CONFIGS="bulldog_a_eco bulldog_b_eco"      # release bars, release 1.2
+    make release RELEASE_CONFIGS="bulldog_a_spare bulldog_b_spare"  # release bars, release 1.3
 
-The record and release runs of release 1.1 are in `runs/r15_release_1_1.rst`, and those of release 1.2
-in `runs/r16_eco_mask_rule.rst`. Chip integration reads `doc/integration.rst`.
+The record and release runs of release 1.1 are in `runs/r15_release_1_1.rst`, those of release 1.2 in
+`runs/r16_eco_mask_rule.rst`, and those of release 1.3 in `runs/r17_spare_cells.rst`. Release 1.3's
+release bars were not run: with the mutant row open they fail, as releases 1.1 and 1.2 did. Release
+1.4's first layouts are in `runs/r18_metal_only_change.rst`. Chip integration reads
+`doc/integration.rst`.
 
 ## Layout of the repository
 
@@ -121,7 +169,8 @@ in `runs/r16_eco_mask_rule.rst`. Chip integration reads `doc/integration.rst`.
 | `sdc/` | constraints: `func.sdc`, `shift.sdc` and the flow's own `flow.sdc` |
 | `flow/` | the layout scripts, one a stage, and the settings of each revision |
 | `scripts/` | the project's own checks and small generators |
-| `signoff/` | sign-off configurations of revisions A and B with their locked limits |
+| `eco/` | later changes as patches to a copy, and the make rules of the ECO, spare-cell and metal-only stages |
+| `signoff/` | sign-off configurations of each release and revision with their locked limits, and the pending list |
 | `doc/` | the plan, the interface specification, the review table and integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool |
@@ -141,18 +190,23 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the design and bench
-checks of the patched copy of release 1.2 on both ECO configurations, synthesis and revision A through
-scan stitching with the equivalence proof against the RTL, the floorplan checks of both revisions (with
-their failing case), the early sign-off of both placed revisions, and the project's own checks (scan
-shift, reset from unknown, pin comparison, clock budgets, hand-off views, with their failing cases).
-Its mutant step can end either way on the same commit, as the status above says.
+checks of the patched copies of releases 1.2 and 1.4 on the ECO, spare and metal configurations,
+synthesis and revision A through scan stitching with the equivalence proof against the RTL, the
+floorplan checks of both revisions (with their failing case), the failing cases of the layer comparison
+and the spare coverage, the early sign-off of both placed revisions, and the project's own checks (scan
+shift, reset from unknown, pin comparison, clock budgets, hand-off views, spare cells, with their
+failing cases). Its mutant step can end either way on the same commit, as the status above says.
 
 Other targets: `make synth`, `make place REV=a|b`, `make route REV=a|b` (to GDS, ECO included),
-`make signoff`, `make release`, `make handoff` (GDS, LEF, netlist, SDC, and Liberty and SPEF for the
-slow, typical and fast corners of each revision, then `make check-views`), `make picture REV=a|b`,
-`make routed-picture REV=a|b`, `make unit-counts`, `make project-checks`, `make gate-sinks REV=a|b`
-(a clock gate's registers by side of the middle pair). For release 1.2: `make eco-src` (the patched
-copy), `make eco-synth`, `make eco-bench-patched` and `make eco-bench-frozen` (the new cases pass on the
-copy and fail on the frozen RTL), `make eco-layout-a|b`, `make eco-proof-a|b`, `make test-eco-proof`,
-`make eco-project-checks` and `make eco-handoff`. Build results go to `build/`, which each checkout
-creates afresh.
+`make signoff`, `make record`, `make release`, `make handoff` (GDS, LEF, netlist, SDC, and Liberty and
+SPEF for the slow, typical and fast corners of each revision, then `make check-views`), `make picture
+REV=a|b`, `make routed-picture REV=a|b`, `make unit-counts`, `make project-checks`, `make gate-sinks
+REV=a|b` (a clock gate's registers by side of the middle pair). For release 1.2: `make eco-src` (the
+patched copy), `make eco-synth`, `make eco-bench-patched` and `make eco-bench-frozen` (the new cases
+pass on the copy and fail on the frozen RTL), `make eco-layout-a|b`, `make eco-proof-a|b`, `make
+test-eco-proof`, `make eco-project-checks` and `make eco-handoff`. For release 1.3: `make
+spare-layout-a|b`, `make spare-coverage REV=a|b`, `make spare-proof-a|b`, `make test-spare-proof`,
+`make spare-project-checks`, `make spare-picture` and `make spare-handoff`. For release 1.4: `make
+metal-src`, `make metal-synth`, `make metal-bench-patched`, `make metal-bench-frozen`, `make
+metal-layout-a|b`, `make metal-proof-a|b`, `make test-metal-proof`, `make compare-layers REV=a|b` and
+`make metal-picture`. Build results go to `build/`, which each checkout creates afresh.
