@@ -170,7 +170,7 @@ command's notes. Each finding is fixed in the plan and names the run or test tha
      - ``layers`` lists the held layers: Cont, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
        TopMetal2.
      - ``frozen`` in the runs of ``bulldog_a_metal`` and ``bulldog_b_metal``, and their fault
-       ``metal5_wire``, a Metal5 wire on a copy that ``frozen`` must fail. Open: release 1.4 is not signed off; ``frozen`` alone passed on both first metal layouts (run 34), and the fault has not run
+       ``metal5_wire``, a Metal5 wire on a copy that ``frozen`` must fail. On A's first metal layout (run 37) ``frozen`` passed and the fault failed it, as it must; B's has had ``frozen`` alone (run 34). Open until release 1.4 is signed off
    * - S3
      - Every leaf of the clock tree was built to the fanout limit of 8, so the flag flop's clock pin
        on the nearest leaf of the readout gate's tree makes a ninth load and the electrical check
@@ -181,7 +181,8 @@ command's notes. Each finding is fixed in the plan and names the run or test tha
        over one load of a full data net. The spare stage lists the nearest free clock and reset
        leaves of each group.
      - the leaf lists of the spare stage (runs 29 and 30); the leaf, its loads and the flag's arrival and
-       skew on the first metal layouts (run 34). Open: ``electrical`` on the metal layouts has not run
+       skew on the first metal layouts (run 34); ``electrical`` passed on A's (run 37). Open: B's has
+       not run
    * - S4
      - Release 1.2's ECO routing rerouted about 150 untouched neighbours per revision. Metal5
        carries every net across the middle pair, so a rerouted neighbour changes Metal5 or Via4.

@@ -1,9 +1,9 @@
-Release 1.4: the metal-only change, first layouts (runs 34 to 36)
+Release 1.4: the metal-only change, first layouts (runs 34 to 37)
 =================================================================
 
 Release 1.4 adds the mask-failed flag to bit 21 of the status word, made in metal alone on release
 1.3's spare cells. This record covers the source side and the first layouts of both revisions. The
-release is not built: setup fails in both revisions, and no sign-off of a metal layout has run.
+release is not built: setup fails in both revisions, and no whole sign-off of a metal layout has run.
 
 Source side
 -----------
@@ -108,6 +108,28 @@ An earlier A layout, with an ``a21oi`` 84 um from ``eco_2``, met the flag's setu
 ``out_data[39]`` from +0.271 to -0.014 ns. No cell may be resized or added, so no choice of spares
 closes this path while the flag is set from the comparator's output.
 
+Sign-off of revision A in part (run 37)
+---------------------------------------
+
+On the clean clone at commit b743b56, ``make metal-layout-a`` with three threads gave the same stage
+report as run 34 (worst setup -0.332 ns, the same spares, leaves and arrivals). The flag's clock leaf
+arrived 2.199 to 2.200 ns before the change and 2.213 to 2.214 ns after it. ``signoff run
+signoff/bulldog_a_metal.toml --only frozen,equiv,electrical,slack,goals,faults -j 7`` then gave::
+
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  frozen       12 of 12 items passed, 166 s
+   PASS  electrical   19 of 19 items passed, 219 s
+   FAIL  slack        38 of 39 items passed, 220 s
+         fail setup/func/slow_1p08V_125C: -0.18153 ns (at least 0), u_readout.mask_exponent[3]$_DFF_PP0_/Q to u_readout.out_data[39]$_DFF_PP0_/D; 2 of 19211 endpoints miss, by 0.3308 ns in all
+   PASS  faults       1 of 1 items passed, 359 s
+
+With sign-off's extraction the two endpoints are ``out_data[39]`` (-0.182 ns) and the flag (-0.149 ns),
+both behind ``eco_2``, which now drives 50.8 fF in 0.61 ns. Hold is +0.104 ns. ``equiv`` proved the
+layout equal to the patched synthesis with the flag on a spare flop, ``frozen`` held the base layers
+and the seven held layers, ``electrical`` passed with the clock and reset leaves at 5 and 7 loads, and
+the fault ``metal5_wire``, one Metal5 segment added to a copy of the layout, made ``frozen`` fail, as it
+must. ``goals`` could not be judged in a run without the bench's figures.
+
 Layer comparison (run 36)
 -------------------------
 
@@ -191,6 +213,6 @@ is set from the comparator output and not from the registered word, so it was no
 Not run
 -------
 
-The whole sign-off of either metal layout, the sign-off fault ``metal5_wire``, the kit's extra DRC
+The whole sign-off of either metal layout and any sign-off check of revision B's, the kit's extra DRC
 rules on the release 1.4 GDS, the hand-off views, the project's checks and ``make signoff`` over
 releases 1.1 to 1.4 as one command. Release 1.4 stays open until the flag's path closes.

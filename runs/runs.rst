@@ -271,17 +271,17 @@ and mode, and overflow counts gcell edges over their real track count, with the 
 capacity held back by the layer adjustments in brackets.
 
 Runs without a row of their own: run 5 (mutants and directed tests, r05), run 10 (mutant survivors'
-proofs and the stricter bench, r09), run 11b (the project's checks on the layouts of runs 11 and 12
-at commit bc43a48, r10 and r11), runs 13 and 14 (``signoff run --release`` on revisions A and B,
-both SIGNOFF FAIL on the mutants alone, r12), runs 15 and 16 (the kit's extra DRC rules on each
-final GDS, r10 and r11), run 17 (six mutants-only runs, r13), run 20b (the project's checks on all
-four layouts of releases 1.1 and 1.2, r15 and r16), runs 21 and 22 (``signoff run --release`` on
-release 1.1, r15) and runs 25 and 26 (``signoff run --release`` on release 1.2, r16). Run 9 stands for
-the series of B layouts in r08, and run 18 for the series in r14; each row gives the last of its
-series, which the next record run signed off. Run 27 (a mutants-only run with sign-off 1.6d, r17),
-run 28 (A's first record run of release 1.3, SIGNOFF FAIL on the mutants before their pending row,
-r17), run 31 (the project's checks, proofs and hand-off views of release 1.3, r17), runs 32 and 33
-(the kit's extra DRC rules on release 1.3's GDS, r17), run 35 (a trial of release 1.4 with the flag
-set from the registered word, r18) and run 36 (the layer comparison of releases 1.3 and 1.4, r18)
-have no row of their own either. Run 34's slack is the stage's own, with its extraction, and its DRC
-was not run.
+proofs and the stricter bench, r09), run 11b (the project's checks on the layouts of runs 11 and 12 at
+commit bc43a48, r10 and r11), runs 13 and 14 (``signoff run --release`` on revisions A and B, both
+SIGNOFF FAIL on the mutants alone, r12), runs 15 and 16 (the kit's extra DRC rules on each final GDS,
+r10 and r11), run 17 (six mutants-only runs, r13), run 20b (the project's checks on all four layouts
+of releases 1.1 and 1.2, r15 and r16), runs 21 and 22 (``signoff run --release`` on release 1.1, r15)
+and runs 25 and 26 (``signoff run --release`` on release 1.2, r16). Run 9 stands for the series of B
+layouts in r08, and run 18 for the series in r14; each row gives the last of its series, which the
+next record run signed off. Run 27 (a mutants-only run with sign-off 1.6d, r17), run 28 (A's first
+record run of release 1.3, SIGNOFF FAIL on the mutants before their pending row, r17), run 31 (the
+project's checks, proofs and hand-off views of release 1.3, r17), runs 32 and 33 (the kit's extra DRC
+rules on release 1.3's GDS, r17), run 35 (a trial of release 1.4 with the flag set from the registered
+word, r18), run 36 (the layer comparison of releases 1.3 and 1.4, r18) and run 37 (part of a sign-off
+of A's first metal layout, setup -0.182 ns, r18) have no row of their own either. Run 34's slack is
+the stage's own, with its extraction, and its DRC was not run.

@@ -31,10 +31,11 @@ alone. Every project check passes on all six layouts.
 Release 1.4, the status word's mask-failed flag made in metal alone on release 1.3's spares, is open.
 Its stage keeps every rule of the plan (no cell added or moved, changes on Metal1 to Metal4 and Via1 to
 Via3 alone, as the layer comparison shows), but the flag's path from the mask comparator misses setup
-by 0.30 ns in A and 0.64 ns in B at the slow corner, since the nearest spare lies over 150 um from the
-comparator's last gate (`runs/r18_metal_only_change.rst`). Setting the flag from the registered mask
-word closes both revisions in a trial, but the plan asks for the comparator's output, so that choice
-is left open.
+at the slow corner, since the nearest spare lies over 150 um from the comparator's last gate: by
+0.18 ns in A in a sign-off run of timing, frozen layers, equivalence and faults (run 37), and by 0.33 ns
+in A and 0.64 ns in B by the stage's own extraction (run 34, `runs/r18_metal_only_change.rst`).
+Setting the flag from the registered mask word closes both revisions in a trial, but the plan asks for
+the comparator's output, so that choice is left open.
 
 The figures below come from the whole sign-off runs of record on a clean clone with an empty HOME and
 the locked limits beside it (`runs/signoff.csv`): revision A in run 19 at commit d0fdd0a, revision B in
