@@ -397,9 +397,24 @@ moves the neighbours of the nets it routes, and Metal5 carries every net across 
 the changed nets are routed in a session of their own from release 1.3's DEF, with every other net
 held as special wiring and Metal4 as the top layer, and their wiring is spliced into the patched
 DEF. A layer comparison of the two releases' GDS lists the masks that changed and fails on any outside
-Metal1 to Metal4 and Via1 to Via3. The first layouts of release 1.4 keep every one of these rules but
-miss setup on the flag's path from the mask comparator in both revisions, since the nearest spare lies
-over 150 um from the comparator's last gate (``runs/r18_metal_only_change.rst``).
+Metal1 to Metal4 and Via1 to Via3.
+
+A release net that only gains loads keeps its wiring, and the router draws a branch from its nearest
+segment to the new pins, so that the release paths through it keep their wire. A new load may join any
+net that carries the driver's value through buffers or pairs of inverters, and takes the strongest
+driver within reach. The stage places the patch's cells on spares by the weighted wire to their
+neighbours, moving a cell together with the new cells joined to it.
+
+The flag is set from the mask word in the output register, not from the comparator, and the status
+bit takes the flag or that word's fail bit. The status word is loaded in the cycle after the last mask
+word, while the output register still holds it, so the status word carries the same bit as with a
+flag set from the comparator, cycle for cycle, and the bench case whose last enabled region is the only
+one failing covers it. The plan first set the flag from the mask-result valid and the comparator
+output. That form cannot meet setup in metal alone: the comparator ends the readout engine's longest
+path, with 0.27 ns (A) and 0.09 ns (B) of slack at ``out_data[39]``, its last gate is a
+``sg13g2_nand3_1`` that already drives about 220 um of wire in B, every new load on it slows
+``out_data[39]``, and the flag's gate behind it is slower than the gate it stands beside. No spare can
+be resized, and no choice of spares met timing in B (``runs/r18_metal_only_change.rst``).
 
 Hand-off views
 --------------
