@@ -97,8 +97,8 @@ proc microns {value} {
   return [format %.1f [expr {double($value) / $dbu}]]
 }
 
-# The nets that carry the same value as a net: the net and every net below it through buffers, and
-# for a clock or reset tree also through pairs of inverters.
+# The nets that carry the same value as a net: the net and every net below it through buffers, and,
+# when asked, through pairs of inverters.
 proc buffer_tree {net with_inverters} {
   global tree_buffers tree_inverters
   set nets [list [list $net 0]]
@@ -131,6 +131,28 @@ proc buffer_tree {net with_inverters} {
     }
   }
   return $tree
+}
+
+# The box round a net's pins, which a rectilinear Steiner tree of the net fills, and the distance
+# from a point to it: the wire that a new load of the net needs at best.
+proc net_box {net} {
+  set box ""
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    if {$box eq ""} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
+    }
+  }
+  return $box
+}
+
+proc box_distance {box point} {
+  lassign $box x1 y1 x2 y2
+  lassign $point x y
+  return [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
 }
 
 # The distance from a point to the nearest pin of a net.
@@ -191,22 +213,44 @@ proc high_wiring {net} {
   return 0
 }
 
-# The nearest net of a tree that has a free load, or failing that the nearest net.
+# The drive strength of a cell: the number that the kit's cell names end in, or 1.
+proc drive_strength {master} {
+  if {[regexp {_([0-9]+)$} $master -> strength] && $strength > 0} {
+    return $strength
+  }
+  return 1
+}
+
+# The drive strength of a net's driver.
+proc net_drive {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [drive_strength [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 1
+}
+
+# The nearest net of a tree that has a free load, or failing that the nearest net. A clock or reset
+# leaf (a pin given) is reached at its nearest pin. A data net is reached at the box round its pins,
+# and the distance counts divided by the net driver's strength, so that a new load goes to the
+# strongest copy of the value within reach rather than to a weak gate that also drives a path.
 proc nearest_net {tree point pin} {
   global spare_fanout_limit
   set best ""
   set best_full ""
   foreach net [tree_leaves $tree $pin] {
-    set length [net_distance $net $point]
+    set length [expr {$pin eq "" ? [box_distance [net_box $net] $point] : [net_distance $net $point]}]
+    set cost [expr {$pin eq "" ? double($length) / [net_drive $net] : $length}]
     if {[net_loads $net] < $spare_fanout_limit} {
-      if {$best eq "" || $length < [lindex $best 1]} {
-        set best [list $net $length]
+      if {$best eq "" || $cost < [lindex $best 2]} {
+        set best [list $net $length $cost]
       }
-    } elseif {$best_full eq "" || $length < [lindex $best_full 1]} {
-      set best_full [list $net $length]
+    } elseif {$best_full eq "" || $cost < [lindex $best_full 2]} {
+      set best_full [list $net $length $cost]
     }
   }
-  return [expr {$best ne "" ? $best : $best_full}]
+  return [lrange [expr {$best ne "" ? $best : $best_full}] 0 1]
 }
 
 # START
@@ -315,7 +359,7 @@ foreach line $patch {
       } else {
         set weight [driver_weight $source $source_pin]
       }
-      dict lappend neighbours $name [list $source $weight]
+      dict lappend neighbours $name [list $source $weight $source_pin]
     }
     load {
       dict lappend neighbours $source [list $name [dict get $weights $source]]
@@ -323,22 +367,59 @@ foreach line $patch {
   }
 }
 
-# The placed neighbours of a new cell, as points with weights: release cells, and the spares of new
-# cells already placed.
+# The placed neighbours of a new cell, each a weight with the boxes where it can be joined: a new
+# cell's spare, a release register that the cell loads, or for a release driver the box round the pins
+# of each net that carries its value (through buffers and pairs of inverters), with its net driver's
+# strength as the divisor of the distance, as the connection itself is chosen.
+set source_places_seen [dict create]
+proc source_places {source source_pin} {
+  global source_places_seen
+  if {[dict exists $source_places_seen "$source $source_pin"]} {
+    return [dict get $source_places_seen "$source $source_pin"]
+  }
+  set places {}
+  foreach net [buffer_tree [driver_net $source $source_pin] 1] {
+    lappend places [list [net_box $net] [net_drive $net]]
+  }
+  dict set source_places_seen "$source $source_pin" $places
+  return $places
+}
+
+proc cell_box {inst} {
+  lassign [centre $inst] x y
+  return [list $x $y $x $y]
+}
+
 proc neighbour_points {name} {
   global types assigned neighbours
   set points {}
   foreach item [dict get $neighbours $name] {
-    lassign $item other weight
+    lassign $item other weight source_pin
     if {[dict exists $types $other]} {
       if {[dict exists $assigned $other]} {
-        lappend points [list {*}[centre [find_inst [dict get $assigned $other]]] $weight]
+        lappend points [list $weight [list [list [cell_box [find_inst [dict get $assigned $other]]] 1]]]
       }
+    } elseif {$other ne "port" && $source_pin ne ""} {
+      lappend points [list $weight [source_places $other $source_pin]]
     } elseif {$other ne "port"} {
-      lappend points [list {*}[centre [find_inst $other]] $weight]
+      lappend points [list $weight [list [list [cell_box [find_inst $other]] 1]]]
     }
   }
   return $points
+}
+
+# The weighted length from a place to a neighbour, at the nearest of its places.
+proc point_length {x y point} {
+  lassign $point weight places
+  set best ""
+  foreach place $places {
+    lassign $place box drive
+    set length [expr {double([box_distance $box [list $x $y]]) / $drive}]
+    if {$best eq "" || $length < $best} {
+      set best $length
+    }
+  }
+  return [expr {$weight * $best}]
 }
 
 # The spare of the list with the least weighted wire to the points.
@@ -348,8 +429,7 @@ proc best_spare {candidates points} {
     lassign [centre [find_inst $spare]] x y
     set cost 0.0
     foreach point $points {
-      lassign $point point_x point_y weight
-      set cost [expr {$cost + $weight * (abs($x - $point_x) + abs($y - $point_y))}]
+      set cost [expr {$cost + [point_length $x $y $point]}]
     }
     if {$best eq "" || $cost < [lindex $best 1]} {
       set best [list $spare $cost]
@@ -400,12 +480,92 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+
+# Cells joined by heavy connections hold each other in place, so single moves can stop short: rounds
+# follow in which a cell moves to any free spare of its type, or swaps spares with a new cell of its
+# type, with its new neighbours following it to their best spares, kept when the whole patch's
+# weighted wire falls.
+proc patch_cost {} {
+  global assigned
+  set cost 0.0
+  dict for {name spare} $assigned {
+    lassign [centre [find_inst $spare]] x y
+    foreach point [neighbour_points $name] {
+      set cost [expr {$cost + [point_length $x $y $point]}]
+    }
+  }
+  return $cost
+}
+
+proc new_neighbours {name} {
+  global types neighbours
+  set result {}
+  foreach item [dict get $neighbours $name] {
+    set other [lindex $item 0]
+    if {[dict exists $types $other] && $other ne $name && $other ni $result} {
+      lappend result $other
+    }
+  }
+  return $result
+}
+
+proc take_spare {name spare} {
+  global assigned free types
+  set master [dict get $types $name]
+  set current [dict get $assigned $name]
+  if {$spare ne $current} {
+    dict set free $master [concat [lsearch -all -inline -not -exact [dict get $free $master] $spare] [list $current]]
+    dict set assigned $name $spare
+  }
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  set best [list "" [patch_cost]]
+  set start_assigned $assigned
+  set start_free $free
+  foreach name [lsort [dict keys $types]] {
+    set master [dict get $types $name]
+    set swaps {}
+    foreach other [lsort [dict keys $types]] {
+      if {$other ne $name && [dict get $types $other] eq $master} {
+        lappend swaps $other
+      }
+    }
+    foreach spare [concat [dict get $start_free $master] $swaps] {
+      if {[dict exists $types $spare]} {
+        set other $spare
+        set spare [dict get $assigned $other]
+        dict set assigned $other [dict get $assigned $name]
+        dict set assigned $name $spare
+      } else {
+        take_spare $name $spare
+      }
+      foreach follower [new_neighbours $name] {
+        set master [dict get $types $follower]
+        take_spare $follower [best_spare [concat [list [dict get $assigned $follower]] [dict get $free $master]] \
+          [neighbour_points $follower]]
+      }
+      set cost [patch_cost]
+      if {$cost < [lindex $best 1] - 1e-6} {
+        set best [list $assigned $cost $free]
+      }
+      set assigned $start_assigned
+      set free $start_free
+    }
+  }
+  if {[lindex $best 0] eq ""} {
+    break
+  }
+  lassign $best assigned cost free
+  puts "report: placement round $round moves cells with their neighbours, weighted wire [microns $cost] um"
+}
 dict for {name spare} $assigned {
   lassign [[find_inst $spare] getLocation] spare_x spare_y
   set links {}
+  lassign [centre [find_inst $spare]] x y
   foreach point [neighbour_points $name] {
-    lassign $point x y weight
-    lappend links [format "%.0f um (weight %.1f)" [microns [distance [centre [find_inst $spare]] [list $x $y]]] $weight]
+    set weight [lindex $point 0]
+    lappend links [format "%.0f um (weight %.1f)" [microns [expr {[point_length $x $y $point] / $weight}]] $weight]
   }
   puts "report: spare $spare ([dict get $types $name]) at [microns $spare_x] [microns $spare_y] um takes $name,\
     [join $links ", "] from its neighbours"
@@ -492,7 +652,7 @@ foreach line $patch {
         set length [net_distance $net [centre $inst]]
       } else {
         set leaf_pin [dict get [list connect "" clock $spare_clock_pin reset $spare_reset_pin] $kind]
-        set tree [buffer_tree [driver_net $source $source_pin] [expr {$kind ne "connect"}]]
+        set tree [buffer_tree [driver_net $source $source_pin] 1]
         lassign [nearest_net $tree [centre $inst] $leaf_pin] net length
         if {$net eq ""} {
           error "no net below $source/$source_pin reaches a $leaf_pin pin for $name"
@@ -519,7 +679,7 @@ foreach line $patch {
       if {[dict exists $types $source]} {
         set net [output_net $source]
       } else {
-        set net [lindex [nearest_net [buffer_tree [driver_net $source $source_pin] 0] [centre [find_inst $name]] ""] 0]
+        set net [lindex [nearest_net [buffer_tree [driver_net $source $source_pin] 1] [centre [find_inst $name]] ""] 0]
       }
       set old [join_pin $iterm $net]
       puts "report: $name/$pin is cut from [$old getName] and joined to [$net getName]"
@@ -629,13 +789,14 @@ foreach name [dict keys $touched] {
 }
 
 # CHANGED NETS
-# The changed nets are routed again whole, on the layers of the change alone. A net with wiring above
-# those layers that only gains pins keeps its wiring instead, and the router adds branches to it.
+# A release net that only gains pins keeps its wiring, and the router adds branches to it, so that the
+# release paths through it keep their wire. Every other changed net is routed again whole, on the
+# layers of the change alone, which a net with wiring above them may not need.
 set output [open $::env(STAGE_OUT).nets w]
 set branches {}
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
-  if {[high_wiring $net] && ![dict exists $shrunk $name]} {
+  if {[$net getWire] ne "NULL" && [dict exists $grown $name] && ![dict exists $shrunk $name]} {
     lappend branches $name
   } elseif {[high_wiring $net]} {
     error "changed net $name has wiring above $metal_top_layer and loses a pin"

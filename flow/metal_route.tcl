@@ -119,6 +119,7 @@ foreach line [split [string trim [read $input]] "\n"] {
 close $input
 
 set branch_nets [dict create]
+set rerouted [dict create]
 set avoided {}
 if {[info exists ::env(METAL_AVOID)]} {
   foreach place $::env(METAL_AVOID) {
@@ -141,6 +142,7 @@ dict for {name pins} $branches {
   # The terminal keeps clear of the segment's ends, where its vias lie, and the pieces of the segment
   # that the gap leaves in the session stay long enough for the minimum area rule.
   set best ""
+  set high 0
   set shapes [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   $shapes begin [$net getWire]
@@ -150,6 +152,9 @@ dict for {name pins} $branches {
     }
     set layer [$shape getTechLayer]
     set level [$layer getRoutingLevel]
+    if {$level > $top_level} {
+      set high 1
+    }
     if {$level <= $bottom_level || $level > $top_level} {
       continue
     }
@@ -184,8 +189,18 @@ dict for {name pins} $branches {
       set best [list $length [$layer getName] $box $horizontal $width $reach $gap $point]
     }
   }
-  if {$best eq ""} {
+  if {$best eq "" && $high} {
     error "net $name gains pins but its wiring has no segment to branch from"
+  } elseif {$best eq ""} {
+    # No segment is long enough for a terminal: the net is routed again whole, as it may be.
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    lappend changed $name
+    dict set rerouted $name 1
+    puts "report: $name gains pins but has no segment to branch from, and is routed again whole"
+    continue
   }
   lassign $best length layer_name box horizontal width reach gap point
   set layer [$tech findLayer $layer_name]
@@ -361,7 +376,10 @@ foreach item $wiring {
   if {$net eq "NULL"} {
     error "changed net $name is not in the patched database"
   }
-  if {[dict exists $branches $name]} {
+  if {[dict exists $rerouted $name] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[dict exists $branches $name] && ![dict exists $rerouted $name]} {
     $encoder append [$net getWire]
   } elseif {[$net getWire] ne "NULL"} {
     error "changed net $name already has a wire in the patched database"
