@@ -182,13 +182,15 @@ early-a early-b: early-%:
 	  --out $(SIGNOFF_OUT)/ci_early_$*
 
 # WHOLE SIGN-OFF
-# Both revisions to GDS (release 1.1), then on each routed database the functional ECO of release 1.2
-# and the spare cells of release 1.3, each with its proofs and failing cases. The sign-off command then
+# Both revisions to GDS (release 1.1), then on each routed database the functional ECO of release 1.2,
+# the spare cells of release 1.3 and the metal-only change of release 1.4, each with its proofs and
+# failing cases, and the comparison of release 1.3's masks with release 1.4's. The sign-off command then
 # runs on every layout, SIGNOFF_SIDE_BY_SIDE configurations at a time with SIGNOFF_CORES threads each,
 # every run in its own folder with its log beside it, and the project's own checks follow on all
 # layouts. Every step runs, and the target fails if any of them failed. make record runs the same
 # configurations one at a time with --record, which renews runs/signoff.csv.
-SIGNOFF_CONFIGS      := bulldog_a bulldog_b bulldog_a_eco bulldog_b_eco bulldog_a_spare bulldog_b_spare
+SIGNOFF_CONFIGS      := bulldog_a bulldog_b bulldog_a_eco bulldog_b_eco bulldog_a_spare bulldog_b_spare \
+                        bulldog_a_metal bulldog_b_metal
 SIGNOFF_SIDE_BY_SIDE ?= 1
 
 signoff:
@@ -201,6 +203,11 @@ signoff:
 	$(MAKE) --no-print-directory spare-layout-a spare-layout-b || status=1; \
 	$(MAKE) --no-print-directory spare-proof-a spare-proof-b || status=1; \
 	$(MAKE) --no-print-directory REV=a test-spare-proof || status=1; \
+	$(MAKE) --no-print-directory metal-layout-a metal-layout-b || status=1; \
+	$(MAKE) --no-print-directory metal-proof-a metal-proof-b || status=1; \
+	$(MAKE) --no-print-directory REV=a test-metal-proof || status=1; \
+	$(MAKE) --no-print-directory REV=a compare-layers || status=1; \
+	$(MAKE) --no-print-directory REV=b compare-layers || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_SIDE_BY_SIDE) -I CONFIG sh -c \
 	  '$(SIGNOFF) run signoff/CONFIG.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT)/CONFIG.log 2>&1; tail -1 $(SIGNOFF_OUT)/CONFIG.log' \
@@ -211,6 +218,7 @@ signoff:
 	$(MAKE) --no-print-directory project-checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory eco-project-checks || status=1; \
 	$(MAKE) --no-print-directory spare-project-checks || status=1; \
+	$(MAKE) --no-print-directory metal-project-checks || status=1; \
 	exit $$status
 
 record:

@@ -10,7 +10,7 @@ METAL_LAYERS   := Metal1-Metal4
 export METAL_LAYERS
 
 .PHONY: metal-layout metal-layout-a metal-layout-b metal-proof metal-proof-a metal-proof-b test-metal-proof \
-        metal-picture metal-picture-rev
+        metal-picture metal-picture-rev metal-handoff
 
 # START
 # Release 1.3's layout of each revision is copied once, and only a change of its content starts the
@@ -167,3 +167,11 @@ metal-picture-rev: $(METAL_LAYOUT)/final.odb
 metal-picture:
 	@$(MAKE) --no-print-directory REV=a metal-picture-rev
 	@$(MAKE) --no-print-directory REV=b metal-picture-rev
+
+# HAND-OFF VIEWS
+METAL_HANDOFF := $(METAL)/handoff
+
+metal-handoff:
+	@$(MAKE) --no-print-directory REV=a VIEW_LAYOUT=$(METAL)/a HANDOFF=$(METAL_HANDOFF) handoff-rev
+	@$(MAKE) --no-print-directory REV=b VIEW_LAYOUT=$(METAL)/b HANDOFF=$(METAL_HANDOFF) handoff-rev
+	@$(MAKE) --no-print-directory VIEW_LAYOUTS=$(METAL) HANDOFF=$(METAL_HANDOFF) VIEWS_OUT=$(METAL)/views check-views

@@ -18,7 +18,7 @@ CLOCK_BUDGETS  := SPREAD_BUDGET=0.30 MACRO_SPREAD_BUDGET=0.35
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CASES          := tests/cases
 
-.PHONY: project-checks eco-project-checks spare-project-checks spare-floorplan test-spare-checks scan-shift reset-x compare-pins utilization clock-skew top-metal \
+.PHONY: project-checks eco-project-checks spare-project-checks metal-project-checks spare-floorplan test-spare-checks scan-shift reset-x compare-pins utilization clock-skew top-metal \
         test-project-checks test-scan-shift test-reset-x test-compare-pins test-utilization \
         test-clock-skew test-top-metal
 
@@ -133,6 +133,25 @@ spare-project-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "spare project checks failed:$$failed"; exit 1; fi; \
 	echo "spare project checks passed"
+
+# The same checks on the layouts of the metal-only change, whose flag flop is a spare flop outside the
+# scan chains, with its reset checked on release 1.4's netlist.
+metal-project-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory CHECKS_OUT=$(CHECKS_OUT)/metal RESET_NETLIST=$(METAL_NETLIST) reset-x || failed="$$failed reset-x"; \
+	echo "pin comparison, metal-only change"; \
+	$(PYTHON) scripts/compare_pins --reference $(METAL)/a/final.def --revision $(METAL)/b/final.def \
+	  --settings flow/settings_a.tcl || failed="$$failed compare-pins"; \
+	for rev in a b; do \
+	  mkdir -p $(CHECKS_OUT)/metal/$$rev; \
+	  for check in spare-floorplan scan-shift utilization clock-skew top-metal; do \
+	    $(MAKE) --no-print-directory REV=$$rev CHECKS_OUT=$(CHECKS_OUT)/metal SPARES=$(SPARES_CHECKED) \
+	      SCAN_NETLIST=$(METAL)/$$rev/final.v ROUTED_DEF=$(METAL)/$$rev/final.def ROUTED_GDS=$(METAL)/$$rev/final.gds \
+	      $$check || failed="$$failed $$check-$$rev"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal project checks failed:$$failed"; exit 1; fi; \
+	echo "metal project checks passed"
 
 spare-floorplan:
 	@echo "floorplan and scan targets, revision $(REV), $(ROUTED_DEF)"
