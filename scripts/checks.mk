@@ -112,46 +112,36 @@ eco-project-checks:
 	if [ -n "$$failed" ]; then echo "ECO project checks failed:$$failed"; exit 1; fi; \
 	echo "ECO project checks passed"
 
-# The same checks on the layouts with spare cells, which know the spares by their name prefix, and the
-# floorplan and scan targets on the routed layouts. Utilization adds the spare cells to the cells before
-# repair.
+# The same checks on the layouts with spare cells (release 1.3) and on those of the metal-only change
+# (release 1.4), whose flag flop is a spare flop outside the scan chains. The checks know the spares by
+# their name prefix, add the floorplan and scan targets on the routed layouts, and count the spare
+# cells in utilization beside the cells before repair. $(1) names the release's layouts, $(2) is their
+# folder and $(3) the netlist whose reset is checked.
 SPARES_CHECKED := spare_
 
-spare-project-checks:
+define spared_checks
 	@failed=""; \
-	$(MAKE) --no-print-directory CHECKS_OUT=$(CHECKS_OUT)/spare RESET_NETLIST=$(ECO_NETLIST) reset-x || failed="$$failed reset-x"; \
-	echo "pin comparison, spare cells"; \
-	$(PYTHON) scripts/compare_pins --reference $(SPARE)/a/final.def --revision $(SPARE)/b/final.def \
+	$(MAKE) --no-print-directory CHECKS_OUT=$(CHECKS_OUT)/$(1) RESET_NETLIST=$(3) reset-x || failed="$$failed reset-x"; \
+	echo "pin comparison, $(1) layouts"; \
+	$(PYTHON) scripts/compare_pins --reference $(2)/a/final.def --revision $(2)/b/final.def \
 	  --settings flow/settings_a.tcl || failed="$$failed compare-pins"; \
 	for rev in a b; do \
-	  mkdir -p $(CHECKS_OUT)/spare/$$rev; \
+	  mkdir -p $(CHECKS_OUT)/$(1)/$$rev; \
 	  for check in spare-floorplan scan-shift utilization clock-skew top-metal; do \
-	    $(MAKE) --no-print-directory REV=$$rev CHECKS_OUT=$(CHECKS_OUT)/spare SPARES=$(SPARES_CHECKED) \
-	      SCAN_NETLIST=$(SPARE)/$$rev/final.v ROUTED_DEF=$(SPARE)/$$rev/final.def ROUTED_GDS=$(SPARE)/$$rev/final.gds \
+	    $(MAKE) --no-print-directory REV=$$rev CHECKS_OUT=$(CHECKS_OUT)/$(1) SPARES=$(SPARES_CHECKED) \
+	      SCAN_NETLIST=$(2)/$$rev/final.v ROUTED_DEF=$(2)/$$rev/final.def ROUTED_GDS=$(2)/$$rev/final.gds \
 	      $$check || failed="$$failed $$check-$$rev"; \
 	  done; \
 	done; \
-	if [ -n "$$failed" ]; then echo "spare project checks failed:$$failed"; exit 1; fi; \
-	echo "spare project checks passed"
+	if [ -n "$$failed" ]; then echo "$(1) project checks failed:$$failed"; exit 1; fi; \
+	echo "$(1) project checks passed"
+endef
 
-# The same checks on the layouts of the metal-only change, whose flag flop is a spare flop outside the
-# scan chains, with its reset checked on release 1.4's netlist.
+spare-project-checks:
+	$(call spared_checks,spare,$(SPARE),$(ECO_NETLIST))
+
 metal-project-checks:
-	@failed=""; \
-	$(MAKE) --no-print-directory CHECKS_OUT=$(CHECKS_OUT)/metal RESET_NETLIST=$(METAL_NETLIST) reset-x || failed="$$failed reset-x"; \
-	echo "pin comparison, metal-only change"; \
-	$(PYTHON) scripts/compare_pins --reference $(METAL)/a/final.def --revision $(METAL)/b/final.def \
-	  --settings flow/settings_a.tcl || failed="$$failed compare-pins"; \
-	for rev in a b; do \
-	  mkdir -p $(CHECKS_OUT)/metal/$$rev; \
-	  for check in spare-floorplan scan-shift utilization clock-skew top-metal; do \
-	    $(MAKE) --no-print-directory REV=$$rev CHECKS_OUT=$(CHECKS_OUT)/metal SPARES=$(SPARES_CHECKED) \
-	      SCAN_NETLIST=$(METAL)/$$rev/final.v ROUTED_DEF=$(METAL)/$$rev/final.def ROUTED_GDS=$(METAL)/$$rev/final.gds \
-	      $$check || failed="$$failed $$check-$$rev"; \
-	  done; \
-	done; \
-	if [ -n "$$failed" ]; then echo "metal project checks failed:$$failed"; exit 1; fi; \
-	echo "metal project checks passed"
+	$(call spared_checks,metal,$(METAL),$(METAL_NETLIST))
 
 spare-floorplan:
 	@echo "floorplan and scan targets, revision $(REV), $(ROUTED_DEF)"
