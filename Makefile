@@ -189,9 +189,12 @@ early-a early-b: early-%:
 # every run in its own folder with its log beside it, and the project's own checks follow on all
 # layouts. Every step runs, and the target fails if any of them failed. make record runs the same
 # configurations one at a time with --record, which renews runs/signoff.csv.
-SIGNOFF_CONFIGS      := bulldog_a bulldog_b bulldog_a_eco bulldog_b_eco bulldog_a_spare bulldog_b_spare \
-                        bulldog_a_metal bulldog_b_metal
+# The newest release comes first, so that a run stopped part way has judged it. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from the same runs; side by side, each run writes its row as it ends.
+SIGNOFF_CONFIGS      := bulldog_a_metal bulldog_b_metal bulldog_a_spare bulldog_b_spare bulldog_a_eco bulldog_b_eco \
+                        bulldog_a bulldog_b
 SIGNOFF_SIDE_BY_SIDE ?= 1
+SIGNOFF_FLAGS        ?=
 
 signoff:
 	@$(MAKE) --no-print-directory REV=a route
@@ -210,7 +213,7 @@ signoff:
 	$(MAKE) --no-print-directory REV=b compare-layers || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_SIDE_BY_SIDE) -I CONFIG sh -c \
-	  '$(SIGNOFF) run signoff/CONFIG.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT)/CONFIG.log 2>&1; tail -1 $(SIGNOFF_OUT)/CONFIG.log' \
+	  '$(SIGNOFF) run signoff/CONFIG.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/CONFIG.log 2>&1; tail -1 $(SIGNOFF_OUT)/CONFIG.log' \
 	  || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  tail -1 $(SIGNOFF_OUT)/$$config.log | grep -qE "^SIGNOFF (PASS|OPEN)" || status=1; \
