@@ -135,8 +135,9 @@ test-metal-proof: $(METAL_LAYOUT)/final.odb
 	@echo "the metal proof failed the changed gate, as it must"
 
 # PICTURE
-# The picture shows the spares that the change takes and the changed nets' wiring, without rows or
-# tracks, in a window round them. The nets lose their pins, since most of the cells that they join are left out.
+# The picture shows the spares that the change takes and the new wiring that the change's own routing
+# session drew (a branch, where a net keeps its release wiring), without rows or tracks, in a window
+# round them. The nets lose their pins, since most of the cells that they join are left out.
 METAL_VIEW_MARGIN := 40000     # DEF units round the spares taken
 
 metal-picture-rev: $(METAL_LAYOUT)/final.odb
@@ -160,7 +161,9 @@ metal-picture-rev: $(METAL_LAYOUT)/final.odb
 	  section != "" { if (take) held[++lines] = $$0; next } \
 	  { print }' $(METAL_LAYOUT)/patched.spares $(METAL_LAYOUT)/patched.nets $(METAL_LAYOUT)/final.def \
 	  > $(METAL_LAYOUT)/metal_view.def
-	@DEF_FILE=$(METAL_LAYOUT)/metal_view.def IMAGE=$(METAL_LAYOUT)/metal.png $(RUN_VIEW) flow/picture.tcl \
+	@$(PYTHON) scripts/wires_view --wires $(METAL_LAYOUT)/final.wires --def $(METAL_LAYOUT)/metal_view.def \
+	  --out $(METAL_LAYOUT)/metal_new.def
+	@DEF_FILE=$(METAL_LAYOUT)/metal_new.def IMAGE=$(METAL_LAYOUT)/metal.png $(RUN_VIEW) flow/picture.tcl \
 	  > $(METAL_LAYOUT)/picture.log 2>&1 || { tail -20 $(METAL_LAYOUT)/picture.log; exit 1; }
 	@echo "picture: $(METAL_LAYOUT)/metal.png"
 
