@@ -170,7 +170,8 @@ command's notes. Each finding is fixed in the plan and names the run or test tha
      - ``layers`` lists the held layers: Cont, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
        TopMetal2.
      - ``frozen`` in the runs of ``bulldog_a_metal`` and ``bulldog_b_metal``, and their fault
-       ``metal5_wire``, a Metal5 wire on a copy that ``frozen`` must fail. On A's first metal layout (run 37) ``frozen`` passed and the fault failed it, as it must; B's has had ``frozen`` alone (run 34). Open until release 1.4 is signed off
+       ``metal5_wire``, a Metal5 wire on a copy that ``frozen`` must fail: in the record runs of both
+       (run 40) ``frozen`` passed, 12 of 12, and ``faults`` passed, the Metal5 wire failing ``frozen``
    * - S3
      - Every leaf of the clock tree was built to the fanout limit of 8, so the flag flop's clock pin
        on the nearest leaf of the readout gate's tree makes a ninth load and the electrical check
@@ -181,8 +182,9 @@ command's notes. Each finding is fixed in the plan and names the run or test tha
        over one load of a full data net. The spare stage lists the nearest free clock and reset
        leaves of each group.
      - the leaf lists of the spare stage (runs 29 and 30); the leaf, its loads and the flag's arrival and
-       skew on the first metal layouts (run 34); ``electrical`` passed on A's (run 37). Open: B's has
-       not run
+       skew on release 1.4's layouts (run 39: A 5 loads before, 2.190 ns, -0.011 ns to
+       ``out_data[21]``; B 7 loads before, 2.219 ns, 0.014 ns); ``electrical`` passed, 19 of 19, on
+       both (run 40), and the clock budgets of ``make metal-project-checks`` (run 39)
    * - S4
      - Release 1.2's ECO routing rerouted about 150 untouched neighbours per revision. Metal5
        carries every net across the middle pair, so a rerouted neighbour changes Metal5 or Via4.
@@ -191,7 +193,8 @@ command's notes. Each finding is fixed in the plan and names the run or test tha
      - The changed nets are routed in a session of their own from release 1.3's DEF, every other net
        held as special wiring and Metal4 the top layer, and their wiring is spliced into the patched
        DEF.
-     - ``make compare-layers`` on both revisions (run 36, passed, Metal1 to Metal4 and Via1 to Via3 alone), and ``frozen`` with the held layers (run 34, passed)
+     - ``make compare-layers`` on both revisions (runs 39 and 40, passed, Metal1 to Metal4 and Via1 to
+       Via3 alone), and ``frozen`` with the held layers (run 40, passed on both)
    * - S5
      - Twenty groups outside the east end cannot keep every cell of revision A within 200 um: A has
        23 places holding cells that are over 400 um apart and over 234 um from the east end.
@@ -201,6 +204,11 @@ command's notes. Each finding is fixed in the plan and names the run or test tha
      - ``make spare-coverage`` on both spare layouts (runs 29 and 30: 196.0 and 195.9 um) and its
        failing case ``make test-spare-coverage`` (in CI)
 
-The same review noted that the status word leaves in the cycle after the last mask word, so the flag
-is set from the mask-result valid and the comparator output. The bench case ``mask_flag`` ends with a
-sweep whose last enabled region is the only one failing, and release 1.3's RTL fails it on bit 21.
+The same review noted that the status word leaves in the cycle after the last mask word, so a flag set
+from the registered word alone would miss the last region. The plan then set the flag from the
+mask-result valid and the comparator output, which could not meet setup in metal alone (runs 34 to
+38). Release 1.4 sets the flag from the mask word in the output register, and the status bit takes
+the flag or that word's fail bit, which the output register still holds when the status word is
+loaded. The bench case ``mask_flag`` ends with a sweep whose last enabled region is the only one
+failing: it passes on release 1.4's copy and fails on release 1.3's RTL on bit 21. A form without the
+second term missed exactly that sweep in a scratch copy (``runs/r18_metal_only_change.rst``).

@@ -96,6 +96,14 @@ arrivals at the flops are those of release 1.2 (``runs/r17_spare_cells.rst``). T
 gain the spare cells, whose outputs are open, so the chip's timer sees about 900 more drivers without
 a load and without parasitics in each revision, beside the unused SRAM outputs.
 
+Release 1.4 is a change in metal alone on release 1.3's spares. At the edge only the status word
+changes: its bit 21 is the mask flag, set when a mask region failed in the readout (the interface
+specification, section on the readout), where releases up to 1.3 send 0. The LEF of each revision is
+byte for byte release 1.3's, so pins, layers, outline and obstructions are unchanged, and the
+netlist's ports are the same. The flag's flop is a spare flop on a clock leaf of the readout engine,
+and the functional clock's spread at the flops is 0.188 ns in A (0.185 ns in release 1.3) and
+0.165 ns in B (unchanged), so the clock arrivals below stand (``runs/r18_metal_only_change.rst``).
+
 The owner's acceptance of revision B's LEF is recorded outside this repository.
 
 Power
@@ -169,7 +177,7 @@ release 1.1). The model figures come from the delivered timing models of the sam
 of release 1.1 arrives about 0.3 ns later than release 1.0's, since its readout branch is no longer
 late and the rest of the tree is balanced to it, so the chip tree must deliver ``clk`` to B's pin that
 much earlier than before. The ECO of release 1.2 and the spare cells of release 1.3 leave the tree as
-it is.
+it is, and release 1.4 adds one load to one leaf of each revision.
 
 ``scan_clk`` is used only in scan shift mode. ``rst_n`` must be low for at least 4 cycles of
 ``clk``. The block ignores west words and triggers until edge *R* + 264 after the release, where *R*

@@ -263,6 +263,72 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      -
      - 63,774
      - r18
+   * - 38
+     - scratch
+     - A metal
+     - first form, stronger copy of the comparator
+     - +0.101
+     - 0
+     - +0.071
+     -
+     -
+     - 63,774
+     - r18
+   * - 38
+     - scratch
+     - B metal
+     - first form, branch on the comparator net
+     - -0.161
+     - -0.270
+     - +0.044
+     -
+     -
+     - 63,774
+     - r18
+   * - 39
+     - a312e49
+     - A metal
+     - metal-only change, routed
+     - +0.266
+     - 0
+     - +0.071
+     -
+     -
+     - 63,877
+     - r18
+   * - 39
+     - a312e49
+     - B metal
+     - metal-only change, routed
+     - +0.093
+     - 0
+     - +0.043
+     -
+     -
+     - 63,877
+     - r18
+   * - 40
+     - 5717a04
+     - A metal
+     - whole sign-off, recorded
+     - +0.371
+     - 0
+     - +0.104
+     -
+     - 0
+     - 63,867, 1.181
+     - r18
+   * - 40
+     - 5717a04
+     - B metal
+     - whole sign-off, recorded
+     - +0.209
+     - 0
+     - +0.096
+     -
+     - 0
+     - 63,867, 1.189
+     - r18
 
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
 repair, which sets the outline, except from run 6 on, where it is the routed cell area that sign-off
@@ -283,5 +349,9 @@ record run of release 1.3, SIGNOFF FAIL on the mutants before their pending row,
 project's checks, proofs and hand-off views of release 1.3, r17), runs 32 and 33 (the kit's extra DRC
 rules on release 1.3's GDS, r17), run 35 (a trial of release 1.4 with the flag set from the registered
 word, r18), run 36 (the layer comparison of releases 1.3 and 1.4, r18) and run 37 (part of a sign-off
-of A's first metal layout, setup -0.182 ns, r18) have no row of their own either. Run 34's slack is
-the stage's own, with its extraction, and its DRC was not run.
+of A's first metal layout, setup -0.182 ns, r18) have no row of their own either. The slack of runs
+34, 38 and 39 is the stage's own, with its extraction, and their DRC was not run. Run 38 stands for
+scratch builds of the first form with the stage's new rules; run 39 also holds the proofs, layer
+comparison, project checks and hand-off views of release 1.4, and a mutants-only run. Run 40 is one
+``make signoff`` over releases 1.1 to 1.4 with ``--record``; its rows here are release 1.4's, and the
+other six configurations' verdicts are in r18.

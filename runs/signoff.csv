@@ -31,6 +31,22 @@ bulldog_a_eco,setup_slack_ns,0.371063
 bulldog_a_eco,synth_cells,63840
 bulldog_a_eco,timed_endpoints,65842
 bulldog_a_eco,wire_length_um,4.06544e+06
+bulldog_a_metal,bench_frame_cycles,512
+bulldog_a_metal,bench_frame_latency,31
+bulldog_a_metal,bench_readout_cycles,1035
+bulldog_a_metal,cell_area_um2,1.18111e+06
+bulldog_a_metal,core_area_um2,3.06808e+06
+bulldog_a_metal,die_area_um2,3.14985e+06
+bulldog_a_metal,excepted_endpoints,18212
+bulldog_a_metal,exceptions,7
+bulldog_a_metal,hold_slack_ns,0.103792
+bulldog_a_metal,max_delays_ns,7
+bulldog_a_metal,period_ns,7.142
+bulldog_a_metal,power_mw,93.6263
+bulldog_a_metal,setup_slack_ns,0.370878
+bulldog_a_metal,synth_cells,63867
+bulldog_a_metal,timed_endpoints,65846
+bulldog_a_metal,wire_length_um,4.08113e+06
 bulldog_a_spare,bench_frame_cycles,512
 bulldog_a_spare,bench_frame_latency,31
 bulldog_a_spare,bench_readout_cycles,1035
@@ -79,6 +95,22 @@ bulldog_b_eco,setup_slack_ns,0.208431
 bulldog_b_eco,synth_cells,63840
 bulldog_b_eco,timed_endpoints,65842
 bulldog_b_eco,wire_length_um,3.96901e+06
+bulldog_b_metal,bench_frame_cycles,512
+bulldog_b_metal,bench_frame_latency,31
+bulldog_b_metal,bench_readout_cycles,1035
+bulldog_b_metal,cell_area_um2,1.18865e+06
+bulldog_b_metal,core_area_um2,2.85162e+06
+bulldog_b_metal,die_area_um2,2.93164e+06
+bulldog_b_metal,excepted_endpoints,18212
+bulldog_b_metal,exceptions,7
+bulldog_b_metal,hold_slack_ns,0.096214
+bulldog_b_metal,max_delays_ns,7
+bulldog_b_metal,period_ns,7.142
+bulldog_b_metal,power_mw,91.7943
+bulldog_b_metal,setup_slack_ns,0.208573
+bulldog_b_metal,synth_cells,63867
+bulldog_b_metal,timed_endpoints,65846
+bulldog_b_metal,wire_length_um,3.98526e+06
 bulldog_b_spare,bench_frame_cycles,512
 bulldog_b_spare,bench_frame_latency,31
 bulldog_b_spare,bench_readout_cycles,1035
