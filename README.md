@@ -163,7 +163,7 @@ configuration. The extra rules were run once on each layout of release 1.0 (runs
 release 1.3 (runs 32 and 33), but not on release 1.1's revision B or on release 1.2's layouts, and
 density was not checked. The SRAMs are black boxes in DRC and LVS. The sign-off `rtl` check rests on
 random cycles for about 600 of 29,977 compare points in the twiddle multipliers. The hand-off views of
-all six layouts are built and checked, but the IQ capture controller owner's acceptance of revision
+all eight layouts are built and checked, but the IQ capture controller owner's acceptance of revision
 B's LEF is outside this repository and has not been given. Release 1.4's stage needed three attempts in
 each revision, since the router could not reach pins of some spares under release 1.3's wiring.
 
