@@ -1,4 +1,4 @@
-Release 1.4: the metal-only change (runs 34 to 40)
+Release 1.4: the metal-only change (runs 34 to 42)
 ==================================================
 
 Release 1.4 adds the mask-failed flag to bit 21 of the status word, made in metal alone on release
@@ -547,3 +547,32 @@ own extraction (which takes sign-off's 12% more capacitance at the slow corner):
 +0.043 ns over the whole layout. The port budgets are the same constraints as release 1.3's and pass in
 ``sdc`` (23 of 23) and ``slack`` (39 of 39), and the hand-off models of run 39 put each west, east and
 south arc within 6.5 ps of the timer.
+
+The kit's extra DRC rules (runs 41 and 42)
+------------------------------------------
+
+On the clean clone at commit c03e3aa, a copy of each metal configuration with ``decks.extra_rules =
+true`` under ``build/extra`` ran ``signoff run ... --only drc -j 7 --out`` on release 1.4's GDS, both
+side by side after run 40::
+
+   extra_a_metal (run 41):  PASS  drc          3 of 3 items passed, 6677 s
+   extra_b_metal (run 42):  PASS  drc          3 of 3 items passed, 5494 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Both layouts are clean under the kit's extra rules, as release 1.3's were (runs 32 and 33).
+
+Open, not run and weaknesses
+----------------------------
+
+- The flag is set from the output register's mask word, not from the comparator as the plan first
+  said; the plan now records the change and its reason, and the status word is the same, as the bench
+  shows. No proof of that sameness over all sequences was run beyond the bench and the model.
+- The mutant score stays open on its pending rows in seven configurations; release 1.3's revision B
+  reached 26 of 30 once (run 40). Control mutants of revision B gave 16 of 20 for release 1.4 and 17 of
+  20 for release 1.3 in the same run; the control score is above its bar of 14 in both.
+- ``signoff run --release`` was not run on releases 1.3 or 1.4.
+- Density is not checked, and the SRAMs are black boxes in DRC and LVS.
+- The stage's spares can be unreachable under release 1.3's wiring; each revision needed three
+  attempts, and in A the gates on ``out_type`` and ``out_valid`` sit about 420 um from those registers.
+- The hand-off views' acceptance by chip integration is outside this repository.

@@ -354,4 +354,5 @@ of A's first metal layout, setup -0.182 ns, r18) have no row of their own either
 scratch builds of the first form with the stage's new rules; run 39 also holds the proofs, layer
 comparison, project checks and hand-off views of release 1.4, and a mutants-only run. Run 40 is one
 ``make signoff`` over releases 1.1 to 1.4 with ``--record``; its rows here are release 1.4's, and the
-other six configurations' verdicts are in r18.
+other six configurations' verdicts are in r18. Runs 41 and 42 (the kit's extra DRC rules on release
+1.4's GDS, both clean, r18) have no row of their own.

@@ -152,6 +152,7 @@ The metal-only stage maps the patched synthesis's new logic, eight gates and a f
 | flag's clock leaf: loads after, skew to `out_data[21]` | at most 8 | 6, -0.011 ns | 8, 0.014 ns | the stage, sign-off `electrical` |
 | static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.14% (1.66 mV) | sign-off `ir` |
 | DRC (the kit's main rules), LVS, antennas | clean | 0, clean, clean | 0, clean, clean | sign-off `drc`, `lvs`, `antenna` |
+| the kit's extra DRC rules | clean | clean (run 41) | clean (run 42) | sign-off `drc` with the extra rules |
 | clock arrival spread at the flops, latest arrival | 0.30, 2.5 ns (plan) | 0.188, 2.395 ns | 0.165, 2.379 ns | `make metal-project-checks`, run 39 |
 | flag's flop off the scan chains, chains shift | yes | `spare_13_flop_1`, 8 chains pass | `spare_12_flop_1`, 8 chains pass | `make metal-project-checks`, run 39 |
 | LEF against release 1.3 | pins unchanged | byte for byte equal | byte for byte equal | `make metal-handoff`, run 39 |
@@ -160,7 +161,7 @@ The metal-only stage maps the patched synthesis's new logic, eight gates and a f
 
 What is not covered: the kit's extra DRC rules and density are not part of the sign-off
 configuration. The extra rules were run once on each layout of release 1.0 (runs 15 and 16) and of
-release 1.3 (runs 32 and 33), but not on release 1.1's revision B or on release 1.2's layouts, and
+release 1.3 (runs 32 and 33) and of release 1.4 (runs 41 and 42), but not on release 1.1's revision B or on release 1.2's layouts, and
 density was not checked. The SRAMs are black boxes in DRC and LVS. The sign-off `rtl` check rests on
 random cycles for about 600 of 29,977 compare points in the twiddle multipliers. The hand-off views of
 all eight layouts are built and checked, but the IQ capture controller owner's acceptance of revision
