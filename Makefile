@@ -1,17 +1,28 @@
 include tools/tools.mk
 include scripts/checks.mk
+include grade/source.mk
 
 TOP      := bulldog_acp
 REV      ?= a
 RTL      ?= $(sort $(wildcard rtl/*.v))
 BUILD    := build/flow
+# GRADE=160 builds release 2.0, the 160 MHz speed grade, from its own sources and into a folder of its own.
+GRADE    ?= 140
+ifeq ($(GRADE),160)
+BUILD    := $(GRADE_DIR)/flow
+RTL      := $(addprefix $(GRADE_SRC)/,$(SOURCE_RTL))
+GRADE_SUFFIX := _160
+SOURCES_BUILT := $(GRADE_SRC)/design.json
+export SPEED_GRADE := 160
+endif
 SYN      := $(BUILD)/synth
 NETLIST  := $(SYN)/$(TOP).v
 FLOW_SDC := sdc/flow.sdc
 STAGES   := floorplan scan_swap power_grid global_place scan_stitch detail_place
 LAYOUT   := $(BUILD)/$(REV)
-SETTINGS := flow/settings_$(REV).tcl
-COMMON   := flow/open.tcl flow/settings_a.tcl $(SETTINGS) $(FLOW_SDC) tools/tools.mk tools/layout_hooks.tcl
+SETTINGS := flow/settings_$(REV)$(GRADE_SUFFIX).tcl
+COMMON   := flow/open.tcl flow/settings_a.tcl $(SETTINGS) $(FLOW_SDC) tools/tools.mk tools/layout_hooks.tcl \
+            $(if $(GRADE_SUFFIX),flow/settings_b.tcl flow/settings$(GRADE_SUFFIX).tcl sdc/bank_loop.sdc)
 # Revision B is stitched in the chain order of revision A, so that both share one scan netlist.
 SCAN_ORDER := $(if $(filter b,$(REV)),$(BUILD)/a/scan_stitch.chains)
 # The placed layout before any repair, whose cells set the utilization: B is stitched before it is placed.
@@ -20,11 +31,11 @@ UNREPAIRED := $(LAYOUT)/$(if $(filter b,$(REV)),global_place,scan_stitch).def
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: FORCE signoff record release eco-function-check handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
+.PHONY: FORCE path-classes signoff record release eco-function-check handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
 FORCE:
 
 # SYNTHESIS
-$(SYN)/inputs.sha: FORCE
+$(SYN)/inputs.sha: $(SOURCES_BUILT) FORCE
 	@scripts/stamp $@ $(RTL) tools/synth.tcl $(FLOW_SDC) tools/tools.mk
 
 $(NETLIST): $(SYN)/inputs.sha
@@ -98,6 +109,15 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.odb flow/picture.tcl
 	  || { tail -20 $(LAYOUT)/final_picture.log; exit 1; }
 
 routed-picture: $(LAYOUT)/final.png
+
+# PATH CLASSES
+# The worst setup path into each unit's registers and each macro's read path, for the run records.
+PATH_STAGE ?= detail_place
+
+path-classes: $(LAYOUT)/$(PATH_STAGE).odb
+	@STAGE_IN=$< $(RUN_PNR) flow/path_classes.tcl > $(LAYOUT)/$(PATH_STAGE).classes.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/$(PATH_STAGE).classes.log; exit 1; }
+	@grep "^report:" $(LAYOUT)/$(PATH_STAGE).classes.log
 
 # CHECKS
 check-floorplan: $(LAYOUT)/detail_place.odb

@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is aspect times as wide as tall, and the core less the macros holds the cells at the target utilization.
+# The die is aspect times as wide as tall, and the core less the macros holds the cells at the target
+# utilization. A speed grade keeps the outline of the release it drops in for, given as die_size.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
@@ -38,14 +39,19 @@ foreach lib [[ord::get_db] getLibs] {
     set site_width [micron [$found getWidth]]
   }
 }
-set core_needed [expr {$cell_area / $utilization + $macro_area}]
 lassign $core_margin margin_x margin_y
-set linear [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
-set constant [expr {4 * $margin_x * $margin_y - $core_needed}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
-set core_rows [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
-set full_height [expr {$core_rows * $row_height + 2 * $margin_y}]
-set die_width [expr {round($aspect * $full_height * 200) / 200.0}]
+if {[info exists die_size]} {
+  lassign $die_size die_width full_height
+  set core_rows [expr {int(round(($full_height - 2 * $margin_y) / $row_height))}]
+} else {
+  set core_needed [expr {$cell_area / $utilization + $macro_area}]
+  set linear [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
+  set constant [expr {4 * $margin_x * $margin_y - $core_needed}]
+  set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
+  set core_rows [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
+  set full_height [expr {$core_rows * $row_height + 2 * $margin_y}]
+  set die_width [expr {round($aspect * $full_height * 200) / 200.0}]
+}
 set core_sites [expr {int(($die_width - 2 * $margin_x) / $site_width)}]
 set cut_rows [expr {round($north_cut * $full_height / $row_height)}]
 set die_height [expr {$full_height - $cut_rows * $row_height}]

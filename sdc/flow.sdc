@@ -1,5 +1,11 @@
+# SPEED GRADE
+# SPEED_GRADE=160 is release 2.0, with clk at 6.25 ns, the reset's bound within it and the bank loop's two-cycle paths.
+set grade_160 [expr {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "160"}]
+set clk_period [expr {$grade_160 ? 6.25 : 7.142}]
+set reset_bound [expr {$grade_160 ? 6.0 : 7.0}]
+
 # CLOCKS
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.21 [get_clocks {clk scan_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk scan_clk}]
@@ -50,6 +56,11 @@ set_output_delay {*}$shift -min 0.0 [get_ports scan_out*]
 # rst_n is asynchronous. Its launch is counted from clk so that every input has a delay, and the maximum delay below binds it.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 # Only the release of rst_n matters to the synchronizer, so a maximum delay bounds it in place of a budget.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # The bound on rst_n carries no hold check, since its assertion is asynchronous and its release is synchronized.
 set_false_path -hold -from [get_ports rst_n]
+
+# BANK LOOP
+if {$grade_160} {
+  source sdc/bank_loop.sdc
+}

@@ -1,7 +1,13 @@
+# SPEED GRADE
+# SPEED_GRADE=160 is release 2.0, with clk at 6.25 ns, the reset's bound within it and the bank loop's two-cycle paths.
+set grade_160 [expr {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "160"}]
+set clk_period [expr {$grade_160 ? 6.25 : 7.142}]
+set reset_bound [expr {$grade_160 ? 6.0 : 7.0}]
+
 # CLOCKS
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 # clk is declared so that its pin counts as a clock. The root mux blocks it in this mode, so it times nothing.
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -42,6 +48,6 @@ set_output_delay {*}$shift -min 0.0 $functional_out
 # rst_n is asynchronous. Its launch is counted from scan_clk so that every input has a delay, and the maximum delay below binds it.
 set_input_delay {*}$shift 0.0 [get_ports rst_n]
 # rst_n is held inactive while shifting, so a maximum delay bounds it in place of a budget.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # The bound on rst_n carries no hold check, since the tester changes it only with scan_clk stopped.
 set_false_path -hold -from [get_ports rst_n]
