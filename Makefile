@@ -349,3 +349,4 @@ include eco/metal_source.mk
 include eco/spare.mk
 include eco/layers.mk
 include eco/metal.mk
+include grade/checks.mk
