@@ -31,7 +31,7 @@ UNREPAIRED := $(LAYOUT)/$(if $(filter b,$(REV)),global_place,scan_stitch).def
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: FORCE path-classes signoff record release eco-function-check handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check early-a early-b check-floorplan-a check-floorplan-b
+.PHONY: FORCE path-classes signoff record release eco-function-check handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check grade-function-check early-a early-b check-floorplan-a check-floorplan-b
 FORCE:
 
 # SYNTHESIS
@@ -88,6 +88,9 @@ $(eval $(call stage_rules,detail_place,$(LAYOUT)/scan_stitch.odb))
 endif
 
 place: detail_place
+
+# The stage that the clock tree starts from
+PLACED_STAGE := detail_place
 
 ifeq ($(REV),b)
 $(SCAN_ORDER): FORCE
@@ -197,9 +200,15 @@ function-check:
 	@$(SIGNOFF) run signoff/bulldog_a.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_function
 
 early-a early-b: early-%:
-	@$(MAKE) --no-print-directory REV=$* detail_place
-	@$(SIGNOFF) run signoff/bulldog_$*.toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/detail_place.def \
-	  --out $(SIGNOFF_OUT)/ci_early_$*
+	@$(MAKE) --no-print-directory REV=$* $(PLACED_STAGE)
+	@$(SIGNOFF) run signoff/bulldog_$*$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/$(PLACED_STAGE).def \
+	  --out $(SIGNOFF_OUT)/ci_early_$*$(GRADE_SUFFIX)
+
+# Release 2.0's sources through the design and bench checks of both revisions' configurations
+grade-function-check: $(GRADE_SRC)/design.json
+	@for config in bulldog_a_160 bulldog_b_160; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_$$config || exit 1; \
+	done
 
 # WHOLE SIGN-OFF
 # Both revisions to GDS (release 1.1), then on each routed database the functional ECO of release 1.2,
@@ -274,9 +283,12 @@ eco-function-check: eco-src metal-src
 	done
 
 # CI
-CI_STEPS := model-check function-check eco-function-check ci-flow test-check-floorplan test-compare-layers \
-            test-spare-coverage check-floorplan-a check-floorplan-b early-a early-b scan-shift-a scan-shift-b reset-x compare-pins test-project-checks \
-            test-check-views
+# The layout steps run on the line under work, release 2.0 (GRADE=160); releases 1.1 to 1.4 keep their
+# function checks.
+CI_STEPS := model-check function-check eco-function-check test-check-floorplan test-compare-layers \
+            test-spare-coverage test-project-checks test-check-views
+GRADE_CI_STEPS := grade-function-check ci-flow check-floorplan-a check-floorplan-b early-a early-b scan-shift-a scan-shift-b \
+                  reset-x compare-pins release-pins test-release-pins
 
 scan-shift-a scan-shift-b: scan-shift-%:
 	@$(MAKE) --no-print-directory REV=$* scan-shift
@@ -289,7 +301,11 @@ ci:
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
 	done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@for step in $(GRADE_CI_STEPS); do \
+	  echo "== $$step, release 2.0"; \
+	  $(MAKE) --no-print-directory GRADE=160 $$step || { echo "ci: $$step of release 2.0 failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS) $(GRADE_CI_STEPS)) passed, 0 failed"
 
 # CLOCK TREE AND ROUTING
 # These stages time the slow and the fast corner together, so the fast views join their stamps.
@@ -315,7 +331,7 @@ $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sha
 $(1): $(LAYOUT)/$(1).odb
 endef
 
-$(eval $(call route_rules,cts,$(LAYOUT)/detail_place.odb))
+$(eval $(call route_rules,cts,$(LAYOUT)/$(PLACED_STAGE).odb))
 $(eval $(call route_rules,cts_repair,$(LAYOUT)/cts.odb))
 $(eval $(call route_rules,global_route,$(LAYOUT)/cts_repair.odb))
 $(eval $(call route_rules,detail_route,$(LAYOUT)/global_route.odb))
