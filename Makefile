@@ -288,7 +288,7 @@ eco-function-check: eco-src metal-src
 CI_STEPS := model-check function-check eco-function-check test-check-floorplan test-compare-layers \
             test-spare-coverage test-project-checks test-check-views
 GRADE_CI_STEPS := grade-function-check ci-flow check-floorplan-a check-floorplan-b early-a early-b scan-shift-a scan-shift-b \
-                  reset-x compare-pins release-pins test-release-pins
+                  reset-x compare-pins release-pins test-release-pins grade-proof test-grade-proof
 
 scan-shift-a scan-shift-b: scan-shift-%:
 	@$(MAKE) --no-print-directory REV=$* scan-shift
@@ -366,3 +366,4 @@ include eco/spare.mk
 include eco/layers.mk
 include eco/metal.mk
 include grade/checks.mk
+include grade/proof.mk
