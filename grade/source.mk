@@ -1,7 +1,7 @@
 GRADE_DIR     := build/grade
 GRADE_SRC     ?= $(GRADE_DIR)/src
 # Applied in this order on release 1.4's sources
-GRADE_PATCHES := grade/bank_loop.patch grade/readout.patch
+GRADE_PATCHES := grade/bank_loop.patch grade/readout.patch grade/datapath.patch
 SOURCE_RTL    := $(sort $(wildcard rtl/*.v))
 GRADE_INPUTS   = $(SOURCE_RTL) $(sort $(wildcard model/*.py tb/*)) design.json $(sort $(shell find tests/cases -type f))
 
