@@ -91,6 +91,7 @@ place: detail_place
 
 # The stage that the clock tree starts from
 PLACED_STAGE := detail_place
+include grade/layout.mk
 
 ifeq ($(REV),b)
 $(SCAN_ORDER): FORCE
@@ -98,11 +99,11 @@ $(SCAN_ORDER): FORCE
 endif
 
 # PICTURE
-$(LAYOUT)/picture.sha: $(LAYOUT)/detail_place.odb FORCE
-	@scripts/stamp $@ flow/picture.tcl $(SETTINGS) $(LAYOUT)/detail_place.def
+$(LAYOUT)/picture.sha: $(LAYOUT)/$(PLACED_STAGE).odb FORCE
+	@scripts/stamp $@ flow/picture.tcl $(SETTINGS) $(LAYOUT)/$(PLACED_STAGE).def
 
 $(LAYOUT)/$(TOP).png: $(LAYOUT)/picture.sha
-	@DEF_FILE=$(LAYOUT)/detail_place.def IMAGE=$@ $(RUN_VIEW) flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 \
+	@DEF_FILE=$(LAYOUT)/$(PLACED_STAGE).def IMAGE=$@ $(RUN_VIEW) flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/picture.log; exit 1; }
 
 picture: $(LAYOUT)/$(TOP).png
@@ -287,8 +288,9 @@ eco-function-check: eco-src metal-src
 # function checks.
 CI_STEPS := model-check function-check eco-function-check test-check-floorplan test-compare-layers \
             test-spare-coverage test-project-checks test-check-views
-GRADE_CI_STEPS := grade-function-check ci-flow check-floorplan-a check-floorplan-b early-a early-b scan-shift-a scan-shift-b \
-                  reset-x compare-pins release-pins test-release-pins grade-proof test-grade-proof
+GRADE_CI_STEPS := grade-function-check ci-flow grade-floorplan-a grade-floorplan-b early-a early-b grade-scan-shift-a \
+                  grade-scan-shift-b reset-x compare-pins release-pins test-release-pins grade-proof test-grade-proof \
+                  test-grade-utilization
 
 scan-shift-a scan-shift-b: scan-shift-%:
 	@$(MAKE) --no-print-directory REV=$* scan-shift
@@ -317,9 +319,12 @@ export FAST_LIB RCX_RULES
 
 .PHONY: $(ROUTE_STAGES) route gds
 
+# Scripts that a stage sources beside its own
+STAGE_SOURCES_cts := flow/macro_clock.tcl
+
 define route_rules
 $(LAYOUT)/$(1).sha: $(2) FORCE
-	@scripts/stamp $$@ flow/$(1).tcl $(COMMON) $(CORNER_VIEWS) $(2)
+	@scripts/stamp $$@ flow/$(1).tcl $(COMMON) $(CORNER_VIEWS) $(2) $(STAGE_SOURCES_$(1))
 
 $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sha
 	@echo "$(1), revision $(REV)"

@@ -131,6 +131,27 @@ foreach name $tree_nets {
   hold_tree [$block findNet $name]
 }
 
+# MACRO CLOCK BRANCH
+if {[info exists macro_clock_lead]} {
+  source [file join [file dirname [info script]] macro_clock.tcl]
+  time_clock_tree
+  estimate_parasitics -placement
+  advance_macro_clocks {*}$macro_clock_lead $macro_clock_rounds
+}
+
+# SPARE FLOPS
+# The spare flops are held only once the trees stand, since the tree builder stops on a held register.
+if {[info exists spare_flops]} {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[string match $spare_flops [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "report: $held spare flops held"
+}
+
 # TIMING
 time_clock_tree
 estimate_parasitics -placement

@@ -2,3 +2,21 @@
 # Release 2.0 drops in for release 1.4, so the die keeps that release's revision A outline, and the
 # utilization follows from the cells that the grade adds.
 set die_size {2509.920 1254.960}   ;# width and height in um
+set utilization_counts_spares 1    ;# the spare groups are placed with the cells and count in the band
+
+# DETAILED PLACEMENT
+# The slowest SRAM reads leave about 0.1 ns at 6.25 ns, so no repair may buffer a macro output. Each
+# read net is held with its one capture flop.
+set hold_macro_outputs 1
+
+# SPARE CELLS
+set spare_padding 1                ;# free sites on each side of a spare, the router's way to its pins
+# A metal-only change leaves Metal5 as it is, so the tie nets that it takes apart stay below it.
+set spare_tie_layers Metal1-Metal4
+
+# CLOCK TREE
+set spare_flops spare_*_flop_*     ;# held once the trees stand, since a held register stops the tree builder
+set macro_clock_lead {0.2 0.3}     ;# ns by which each SRAM's clock leads its capture flops
+set macro_clock_rounds 8
+set macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_1}     ;# strong and weak
+set macro_clock_inverters {sg13g2_inv_4 sg13g2_inv_1}

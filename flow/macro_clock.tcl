@@ -1,0 +1,170 @@
+# MACRO CLOCK BRANCH
+# An SRAM read at 6.25 ns leaves about 0.14 ns after the macro's clock to output, so each macro clock
+# pin gets a branch of its own, fed from a net higher up the tree, that clocks the macro 0.2 to 0.3 ns
+# ahead of the flops that capture its outputs. Its address, data and mask setups are negative and its
+# enables come from registers beside it, so its inputs can give that time.
+proc clock_arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at $pin"
+  }
+  return $value
+}
+
+proc capture_flops {macro} {
+  set flops {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $macro} {
+        lappend flops [[$load getInst] getName]
+      }
+    }
+  }
+  lsort -unique $flops
+}
+
+# The nets above a clock net, nearest first, each with whether it carries the net's own edge (an even
+# number of inverters between) or the opposite one.
+proc tree_nets_above {net} {
+  set nets {}
+  set same 1
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match $::tree_buffers $master] && ![string match $::tree_inverters $master]} {
+      break
+    }
+    if {[string match $::tree_inverters $master]} {
+      set same [expr {!$same}]
+    }
+    set net [[$inst findITerm A] getNet]
+    lappend nets [list $net $same]
+  }
+  return $nets
+}
+
+# The cells that drive a macro's branch net from a net of the tree: a buffer, or an inverter from a
+# net of the opposite edge, and a second buffer after it. The steps run from the least delay to the most.
+set macro_clock_steps {{0} {1} {0 0} {0 1} {1 1}}   ;# sizes, 0 strong and 1 weak
+
+proc build_branch {name branch parent same step location} {
+  global block
+  foreach suffix {_delay ""} {
+    set old [$block findInst $name$suffix]
+    if {$old ne "NULL"} {
+      odb::dbInst_destroy $old
+    }
+  }
+  set inner [$block findNet ${name}_inner]
+  if {$inner ne "NULL"} {
+    odb::dbNet_destroy $inner
+  }
+  lassign [lindex $::macro_clock_steps $step] size delay_size
+  set master [lindex [expr {$same ? $::macro_clock_buffers : $::macro_clock_inverters}] $size]
+  set first [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$first findITerm A] connect $parent
+  set output [$first findITerm [expr {$same ? "X" : "Y"}]]
+  set cells [list $first]
+  if {$delay_size ne ""} {
+    set inner [odb::dbNet_create $block ${name}_inner]
+    $inner setSigType CLOCK
+    $output connect $inner
+    set second [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::macro_clock_buffers $delay_size]] ${name}_delay]
+    [$second findITerm A] connect $inner
+    [$second findITerm X] connect $branch
+    lappend cells $second
+  } else {
+    $output connect $branch
+  }
+  foreach cell $cells {
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+  }
+}
+
+# Each round times every branch. One outside the window that is not settled moves: too late, a net up the
+# tree at the least delay, and too early, to the next step of delay on its net. Once no step is left to
+# try, the branch settles on the best one that it was timed with.
+proc advance_macro_clocks {low high rounds} {
+  global block
+  set pins {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin "[$macro getName]/[[$iterm getMTerm] getName]"
+      set name macro_clock_[string map {. _ / _} $pin]
+      set candidates [tree_nets_above $net]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [$iterm getAvgXY] found x y
+      dict set pins $pin [dict create name $name branch $branch candidates $candidates index 0 step 0 \
+        flops [capture_flops $macro] location [list $x $y] tried {} settled 0]
+      build_branch $name $branch {*}[lindex $candidates 0] 0 [list $x $y]
+    }
+  }
+
+  set middle [expr {($low + $high) / 2.0}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    detailed_placement -max_displacement $::max_displacement
+    estimate_parasitics -placement
+    set changed 0
+    dict for {pin state} $pins {
+      dict with state {}
+      set arrivals [lmap flop $flops { clock_arrival "$flop/CLK" }]
+      set lead [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - [clock_arrival $pin]}]
+      dict set pins $pin lead $lead
+      dict set pins $pin tried [dict set tried "$index $step" $lead]
+      if {$settled || ($lead >= $low && $lead <= $high)} {
+        continue
+      }
+      set next ""
+      if {$lead < $low && $index + 1 < [llength $candidates] && ![dict exists $tried "[expr {$index + 1}] 0"]} {
+        set next [list [expr {$index + 1}] 0]
+      } elseif {$lead > $high && $step + 1 < [llength $::macro_clock_steps] && ![dict exists $tried "$index [expr {$step + 1}]"]} {
+        set next [list $index [expr {$step + 1}]]
+      }
+      if {$next eq "" || $round == $rounds} {
+        # No step left: the best one tried
+        set best ""
+        dict for {choice value} $tried {
+          if {$best eq "" || abs($value - $middle) < abs([dict get $tried $best] - $middle)} {
+            set best $choice
+          }
+        }
+        dict set pins $pin settled 1
+        if {$best eq "$index $step"} {
+          continue
+        }
+        set next $best
+      }
+      lassign $next index step
+      dict set pins $pin index $index
+      dict set pins $pin step $step
+      build_branch $name $branch {*}[lindex $candidates $index] $step $location
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  detailed_placement -max_displacement $::max_displacement
+  estimate_parasitics -placement
+  dict for {pin state} $pins {
+    dict with state {}
+    set arrivals [lmap flop $flops { clock_arrival "$flop/CLK" }]
+    set lead [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - [clock_arrival $pin]}]
+    puts [format "report: macro clock %s %.3f ns ahead of its %d capture flops, from %s at step %d" $pin $lead \
+      [llength $flops] [[lindex [lindex $candidates $index] 0] getName] $step]
+  }
+}
