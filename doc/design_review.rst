@@ -212,3 +212,84 @@ the flag or that word's fail bit, which the output register still holds when the
 loaded. The bench case ``mask_flag`` ends with a sweep whose last enabled region is the only one
 failing: it passes on release 1.4's copy and fails on release 1.3's RTL on bit 21. A form without the
 second term missed exactly that sweep in a scratch copy (``runs/r18_metal_only_change.rst``).
+
+Review of the speed grade plan
+------------------------------
+
+The plan's section on the 160 MHz speed grade (release 2.0) had a review of its own, by one reviewer
+with no part in it, against the requirements, the locked limits, the released project's RTL and
+records, and the kit's Liberty files. Each finding is fixed in the plan and names the run or test
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Revision B's worst path at 7.142 ns, a bank update from the registered read data to the write
+       data register, has +0.21 ns. Path delays do not shrink with the period, so at 6.25 ns it is
+       about -0.68 ns (A's worst about -0.52 ns). The loop's arithmetic measures (sum beside compare,
+       mode select decoded early, update units at the bank pins) are already in release 1.4's
+       ``bank_update``, and the plan allowed no further register in the loop.
+     - blocks the grade
+     - The loop takes the stitch's even-cycle cadence. A bank sees at most one bin every two cycles,
+       so the stored read word is held, the add-or-max drives the macro's data inputs at the write
+       edge, and a result register loaded there is the forwarding source. The paths from the stored
+       word and the result register to the macro's data inputs and the result register are two-cycle
+       paths, each with a proof, and the SDC names those paths alone.
+     - the placed ``bank_update`` at 6.25 ns before and after, runs 43 and 44
+       (``runs/r19_speed_grade_placement.rst``);
+       ``make grade-proof`` and its failing case on a changed enable, ``make test-grade-proof``; the
+       bench on release 2.0 (``spacing3``, ``random_mix``, ``workload``: several bins a point at
+       spacings of two and three cycles)
+   * - G2
+     - The plan took 0.2 ns for the capture flop's setup, where the scan flop's D setup at the slow
+       corner is 0.29 to 0.32 ns. The 256x48 read (5.32 ns) then leaves 0.14 ns before wire and
+       clock OCV. Clocking the capture flops up to 0.2 ns late puts them near 2.62 ns in revision B,
+       over the 2.5 ns latest-arrival and 0.30 ns spread budgets.
+     - blocks the grade
+     - The macros' clock pins take an earlier branch, 0.2 to 0.3 ns ahead of their capture flops.
+       The macros' address, data and mask setups are negative and absorb it, and ``WEN``, ``REN``
+       and ``MEN`` come from registers beside the macro. The flops' budgets are unchanged, and the
+       macros' arrivals are recorded beside them.
+     - every macro read path placed at 6.25 ns in both revisions, run 47 (r19); each macro's clock
+       arrival and its read path's slack after routing in the sign-off runs of ``bulldog_a_160`` and
+       ``bulldog_b_160``, and ``make clock-skew`` on both layouts with the macros' arrivals (not run
+       yet)
+   * - G3
+     - The outline is fixed and the grade adds cells. About 0.05 mm² takes A from 48.85% to about
+       51.2% and B from 54.14% to about 56.8%, more with the spares, outside the utilization bands
+       of release 1.4 (A 48.5 to 49.5%, B 54.0 to 56.5%). B already had 1,649 tracks over the
+       adjusted capacity at 54%.
+     - blocks the release
+     - The plan states the drop-in exception. Utilization follows the fixed outline, about 51.5% (A)
+       and 57.5% (B) with spares, and the utilization check takes release 2.0's own band with that
+       reason. B's routability is the named risk.
+     - ``make GRADE=160 grade-utilization`` on both revisions with the grade's band, and its failing
+       case ``make test-grade-utilization``; B's global-route overflow at placement (``make GRADE=160
+       route_estimate``, run 47: 1,242 tracks in A, 1,869 in B) and after routing (not run yet)
+   * - G4
+     - Spares placed before the clock tree are set ``dont_touch`` as in release 1.3. A ``dont_touch``
+       flop stops the tree builder, so clock tree synthesis fails.
+     - blocks the flow
+     - The spare flops take ``dont_touch`` after the tree is built and before repair.
+     - the spare stage ahead of the clock tree in release 2.0's flow on both revisions (``make
+       GRADE=160 spare_place``, then ``cts``), with the spares' count unchanged after repair and the
+       200 um coverage measured, run 47
+   * - G5
+     - The first draft of the locked limits set the cell ceiling at 134,000, twice a new estimate,
+       where release 1.4's is 66,000, twice the requirements' estimate. That relaxes the bar.
+     - medium
+     - The locked ceiling stays 66,000. The plan's estimate is about 65,000 at synthesis, spares
+       excluded, since they are added in the layout.
+     - 63,829 cells at synthesis, run 47; sign-off ``size`` on ``bulldog_a_160`` and
+       ``bulldog_b_160`` (not run yet)
+
+The same review found sound the frame latency and readout pass held in cycles, the port budgets held
+in ns, the timing of the clock-gate enables, the OCV cost of clock insertion, revision B's pin
+heights, the IR drop at 160 MHz and the registered mask limit.

@@ -11,6 +11,10 @@ fixes it. Internal structure is in the design plan.
 Every input is sampled on the rising edge of ``clk`` and every output changes just after it. A word
 "at edge *t*" is one whose pins are sampled at rising edge *t*.
 
+Release 2.0 runs ``clk`` at 160 MHz, where releases up to 1.4 run it at 140 MHz. Every count of
+cycles in this document holds for release 2.0 unchanged. Its frame latency *L* and the length of a
+readout pass may differ from release 1.4's, within their bounds of 40 and 1,100 cycles.
+
 Ports
 -----
 
@@ -72,7 +76,7 @@ Ports
      - ``clk``
      - in
      - 1
-     - core clock, 140 MHz
+     - core clock, 140 MHz, or 160 MHz in release 2.0
    * - north
      - ``scan_clk``
      - in
@@ -127,10 +131,11 @@ West words
      - sweep marker
      - ignored; ends the sweep in progress
 
-West words arrive at most every second cycle. A word whose edge follows the previous word's edge by
-one cycle is dropped and sets ``swp_overrun``. The spacing is counted from the previous word that was
-presented, whether or not that one was accepted, and this rule is applied before every other rule
-below (a sweep marker dropped for spacing ends no discard).
+West words arrive at most every second cycle, so samples arrive at up to 70 MS/s at 140 MHz and
+80 MS/s at 160 MHz. A word whose edge follows the previous word's edge by one cycle is dropped and
+sets ``swp_overrun``. The spacing is counted from the previous word that was presented, whether or
+not that one was accepted, and this rule is applied before every other rule below (a sweep marker
+dropped for spacing ends no discard).
 
 Sweeps and segments
 -------------------
@@ -326,7 +331,8 @@ Each frame other than a flush frame gives 256 bin-power words in position order,
 position *p*, when OUTPUTS bit 0 is set. The word at position *p* leaves the east pins a fixed number
 of cycles *L* after the token 255 + *p* counted from the frame's first token, so the first word (bin 0)
 leaves *L* cycles after the frame's last token. *L* is the same for every frame and at any input
-spacing or gate gap, at most 40 (the value is in the plan). At full rate a frame takes 512 cycles.
+spacing or gate gap, at most 40 (the value of each release is in the plan). At full rate a frame
+takes 512 cycles.
 
 Readout words
 ~~~~~~~~~~~~~

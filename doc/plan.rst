@@ -499,3 +499,407 @@ more. Reading the tables without the pin's own capacitance would put the clock-t
 On the layouts of record (revision A of run 11, revision B of run 12) the largest difference over
 all arcs is 3.9 ps at the slow corner, 2.9 ps at typical and 1.8 ps at fast. The 112 nets of unused
 SRAM outputs have no load and no parasitics and are not counted as unannotated.
+
+Speed grade 160 MHz (release 2.0)
+---------------------------------
+
+Release 2.0 is a faster speed grade of the same block, for an 80 MS/s down-converter. ``clk`` runs at
+160 MHz (6.25 ns) at the slow corner. Every other target is release 1.4's: uncertainty, OCV, hold at
+the fast corner, the port budgets in ns, the scan clock and both modes, IR drop, layers, DRC and LVS.
+The function is release 1.4's at the ports and in every cycle count that the interface specification
+fixes. Release 2.0 drops in for release 1.4 on the chip. Both revisions keep release 1.4's outline
+and every pin on all four edges, so neither the chip floorplan nor revision B's strip changes. Macros
+may move. Both revisions are again built from one scan-inserted netlist, and they are signed off as
+``bulldog_a_160`` and ``bulldog_b_160`` with the locked limits of those names.
+
+Paths at 6.25 ns
+~~~~~~~~~~~~~~~~
+
+Path delays do not shrink with the period, so every path of release 1.4 loses 0.892 ns. The table
+gives release 1.4's routed setup slack at the slow corner on its worst paths and the same paths at
+6.25 ns. Placement of release 1.4's RTL at 6.25 ns with ideal clocks shows +0.04 ns, on the SRAM
+reads, so placement alone understates these paths by the clock tree and extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 6 12 12 30
+
+   * - path
+     - rev
+     - 7.142 ns
+     - 6.25 ns
+     - measure
+   * - ``u_bank1`` stored word to write data
+     - B
+     - +0.209
+     - -0.683
+     - two-cycle bank loop
+   * - mask exponent to ``out_data``
+     - B
+     - +0.232
+     - -0.660
+     - limit shifted a cycle ahead
+   * - decoder word to ``rrc_write``
+     - B
+     - +0.263
+     - -0.629
+     - word registered at the configuration registers
+   * - ``u_bank0`` stored word to write data
+     - B
+     - +0.376
+     - -0.516
+     - two-cycle bank loop
+   * - bank ``add_valid`` to write data
+     - B
+     - +0.466
+     - -0.426
+     - two-cycle bank loop
+   * - bank write data to write data (forwarding)
+     - B
+     - +0.495
+     - -0.397
+     - two-cycle bank loop
+   * - configured channels to ``out_data``
+     - B
+     - +0.501
+     - -0.391
+     - lane's registered active flag
+   * - decoder word to ``read_row``
+     - B
+     - +0.508
+     - -0.384
+     - select registers load every cycle (read-back count fixed)
+   * - FFT stage 5 to twiddle multiplier 2
+     - B
+     - +0.512
+     - -0.380
+     - none: a stage placed no better and passed the cell ceiling
+   * - sequencer ``config_address`` to ``u_bank0`` write data
+     - B
+     - +0.533
+     - -0.359
+     - floor writes through registers of their own
+   * - ``init_active`` to bank write data
+     - B
+     - +0.554
+     - -0.338
+     - none: a register placed no better
+   * - ``u_bank1`` read data to stored word (SRAM read)
+     - B
+     - +0.727
+     - -0.165
+     - earlier macro clock
+   * - readout ``in_nf`` to ``out_data``
+     - A
+     - +0.504
+     - -0.388
+     - trace word from its own registered difference
+   * - ``peak_value`` to ``peak``
+     - A
+     - +0.544
+     - -0.348
+     - candidate register, compared a cycle ahead
+   * - filter operands to ``tap_sum`` product
+     - A
+     - +0.649
+     - -0.243
+     - none, as for the twiddle multipliers
+   * - sequencer state to ``swp_overrun``
+     - A
+     - +0.673
+     - -0.219
+     - one-hot state flags (overrun count fixed)
+
+RTL changes are pipelining, the bank loop's cadence and arithmetic structure only, and each names
+the placed path that called for it. A register may be added only where the interface specification
+bounds a count rather than fixing it, which is the frame latency and the length of a readout pass.
+Every other count there stays exact: the read-back word 4 cycles after its request, ``swp_overrun``
+2 cycles after its cause, the first pad token 3 cycles after the sweep marker, the readout 64 cycles
+after the last flush token, the first accepted word at *R* + 264, and a bin forwarded to a point
+updated two cycles earlier. Paths inside those counts are shortened in their logic.
+
+The changes are judged at placement, as for the first release, until placed timing at 6.25 ns, with
+scan flops, clock gates, OCV and uncertainty in, is within about 5% of the period in both revisions.
+Routing starts only after that. The placed ``bank_update`` at 6.25 ns comes first.
+
+SRAM reads
+~~~~~~~~~~
+
+Every macro output is captured by a scan flop (``sg13g2_sdfrbpq_1``) at the macro's pins, with no
+logic between, and each ``DOUT`` net drives that one flop. The table gives each macro type's read
+path from the slow Liberty files (1.08 V, 125 C). The clock to output is taken on the rising edge,
+the slower one, with a clock slew of 0.15 ns, which the tree is built to, and a light load of 5.1 fF
+(the flop's D pin of 2.6 fF and a short wire). The macro's output slew is then 0.07 ns, and the
+flop's D setup at that slew and a clock slew of 0.15 ns is 0.310 ns. The falling edge leaves about
+0.12 ns more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 13 11 11 13 12 12
+
+   * - macro
+     - clock to output
+     - 5% derate
+     - D setup
+     - uncertainty
+     - left at 6.25 ns
+     - left at 7.142 ns
+   * - 256x48 (filter history)
+     - 5.322
+     - 0.266
+     - 0.310
+     - 0.210
+     - 0.142
+     - 1.034
+   * - 256x64 (coefficients, trace banks)
+     - 5.215
+     - 0.261
+     - 0.310
+     - 0.210
+     - 0.254
+     - 1.146
+   * - two-port 256x32 (FFT delay lines)
+     - 5.319
+     - 0.266
+     - 0.310
+     - 0.210
+     - 0.145
+     - 1.037
+   * - 256x32 (bin reorder)
+     - 5.190
+     - 0.260
+     - 0.310
+     - 0.210
+     - 0.280
+     - 1.172
+
+All figures are in ns. What is left pays for the wire from ``DOUT`` to the flop, the spread between
+the macro's clock and the flop's, and OCV on both clock paths below their common point. Release
+1.4's routed revision B shows how much that is. Its worst read, from a trace bank, had +0.727 ns
+against the table's 1.146 ns, so about 0.42 ns went there, and at 6.25 ns the same read would miss
+by 0.165 ns. One-cycle reads therefore need time from the clock tree at this grade, and a faster
+grade would need two-cycle reads.
+
+Macro clock branch
+~~~~~~~~~~~~~~~~~~
+
+The macros' clock pins take a branch of the tree that arrives 0.2 to 0.3 ns ahead of their capture
+flops. The advance adds to every read path. It brings the bank read of release 1.4's revision B to
++0.04 to +0.14 ns at 6.25 ns, and it leaves 0.34 to 0.44 ns for the wire and the clock on the
+slowest macros (256x48 and two-port 256x32). The branch leaves the flops' tree as low as it can,
+because at 5% OCV every 0.1 ns of insertion below the common part costs about 10 ps of setup. We do
+not clock the capture flops late instead, since 0.2 ns late puts them near 2.62 ns in revision B,
+over the latest-arrival and spread budgets.
+
+The advance is taken from the paths into the macros. Their setup and hold times at the slow corner,
+with a clock slew of 0.15 ns and input slews of 0.03 to 0.35 ns, are the same for the four macro
+types within the ranges below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - inputs
+     - setup (ns)
+     - hold (ns)
+   * - address (``ADDR``)
+     - -0.85 to -0.42
+     - +0.53 to +0.96
+   * - data and bit mask (``DIN``, ``BM``)
+     - -0.99 to -0.48
+     - +0.58 to +1.10
+   * - ``WEN``, ``MEN``
+     - +0.20 to +0.61
+     - +0.19 to +0.49
+   * - ``REN``
+     - -0.18 to +0.30
+     - +0.22 to +0.52
+
+The address, data and mask setups are negative by more than the advance. A path to them may still end
+at least 0.43 ns later than a path to a flop, so these paths keep their logic. ``WEN``, ``MEN``
+and, at slow input slews, ``REN`` have positive setups, so with the advance they need up to 0.91 ns
+before the flops' clock edge. They are driven from registers beside the macro, through at most one
+gate such as the wrapper's read-enable inverter. The advance also helps the macros' inputs meet their
+hold times and takes the same time from the capture flops' hold, which the macros' clock to output
+of at least 1.85 ns at the fast corner covers with over 1 ns to spare.
+
+The flops keep their budgets of 0.30 ns spread and 2.5 ns latest arrival. The macros' arrivals are
+recorded beside them, and the 0.35 ns spread with the SRAMs in the clock tree's budgets does not
+apply to release 2.0. In the released revision A the macros' clock pins arrived 2.199 to 2.276 ns
+after the root and the flops 2.206 to 2.390 ns (``make clock-skew``).
+
+Trace-bank loop
+~~~~~~~~~~~~~~~
+
+In release 1.4 ``bank_update`` registers the bank's read word (``stored_word``), computes the
+add-or-max in the next cycle into the write data register, which is also the forwarding source, and
+writes the macro a cycle later. The path from ``stored_word`` to the write data register is the
+worst of revision B. The loop already has the sum and the compare side by side, the mode select
+registered, and the forwarding select last and copied for each nine bits, and its wires span the
+macro's width. Release 2.0 therefore takes the time from the stitch's cadence.
+
+Bins leave the holding register only in even cycles, so a bank sees at most one bin every two
+cycles. For a bin read from its bank at edge *r*:
+
+- The read word is registered in the stored word at *r* + 1 and held there until *r* + 3.
+- The add-or-max drives the macro's data inputs, and the macro writes the point at *r* + 3.
+- A result register loads the same add-or-max value at *r* + 3 and is the forwarding source.
+- The next bin on that bank is read at *r* + 2 at the earliest, before the write. If it lands on the
+  same point, its add-or-max takes the result register in place of its stored word, in time for its
+  own write at *r* + 5.
+
+The paths from the stored word and from the result register, through the add-or-max, to the
+macro's data inputs and to the result register therefore have two cycles. The write's address and
+enables stay one-cycle paths from their registers. Reads fall at *r* + 2*k* and writes at
+*r* + 3 + 2*k*, so they never meet on a bank port, as before.
+
+The stored word is the macro's output captured in every cycle, so it holds only while the macro is
+not read. A readout read is therefore refused in the cycle after a stitch read. The readout never
+overlaps stitching, so the ports see no change, and the proof holds for any input.
+
+These are multicycle paths inside one clock. ``make grade-proof`` proves on release 2.0's RTL that
+at every write edge the macro's data inputs and the result register take a value computed from start
+registers that did not change at the edge before. ``make test-grade-proof`` shows the proof failing
+on a copy with a changed enable. The bank loop's constraints, read only with ``SPEED_GRADE=160``,
+name those start registers and end pins alone, with two cycles for setup and the hold check at the
+launch edge, as for a one-cycle path.
+
+Mask comparator
+~~~~~~~~~~~~~~~
+
+In release 1.4 the comparator ends the readout engine's longest path, from the region's exponent
+through the shift and the 47-bit compare into the output word. A region's limit,
+REG_MANT·2\ :sup:`REG_EXP`, is known before its peak is complete, so the shifted limit is registered
+a cycle ahead and the last cycle holds only a 36-bit compare, with one registered bit for a limit
+above every peak. The mask flag is set from the mask-result valid and that compare at the edge that
+registers the compare's result into the mask word, and the status word, loaded after the last mask
+word, takes the flag alone. It therefore carries a failure of the last region, as the interface
+specification requires.
+
+Ports, reset and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets stay in ns, because the neighbours' own delays do not scale with our clock. They count
+from the mean clock arrival at the registers, in functional mode. Every functional port is
+registered beside its pins, so what a budget leaves inside the period, less the 0.21 ns uncertainty,
+pays for the wire, a buffer and the register's setup or clock to output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 22 22
+
+   * - edge
+     - budget
+     - inside at 7.142 ns
+     - inside at 6.25 ns
+   * - west, inputs
+     - 2.9 ns
+     - 4.03 ns
+     - 3.14 ns
+   * - east, outputs
+     - 3.2 ns
+     - 3.73 ns
+     - 2.84 ns
+   * - south, inputs and output
+     - 3.6 ns
+     - 3.33 ns
+     - 2.44 ns
+
+A register beside its pin needs under 1 ns of that for its setup (about 0.31 ns) or its clock to
+output into 20 fF (about 0.5 ns) and a buffer. Sign-off holds the registers on port paths within
+2% of the period of the mean arrival, which is 0.125 ns at 6.25 ns against 0.143 ns before.
+The released revision B measured 0.108 ns. The reset's maximum delay from ``rst_n`` becomes 6.0 ns,
+which still holds the tree's insertion of at most 2.5 ns.
+
+A clock gate sits above its sinks in the tree, so its clock arrives before theirs and its enable has
+less than a period. In the released revision A the filter gate's clock arrived 1.385 ns before the
+register that drives its enable, uncertainty included (``make clock-skew``). At 6.25 ns that leaves
+about 4.2 ns for the enable after the register's clock to output (about 0.5 ns) and the gate's setup
+(0.13 to 0.18 ns). Each enable comes from a register beside its gate, so that its path is a short
+wire however early the gate's clock arrives.
+
+Frame latency and readout pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification bounds two counts rather than fixing them. Each register that the grade
+adds between the west pins and bin 0 adds a cycle to the frame latency, and each in the readout
+engine's path adds one to a pass. The frame latency must still be the same for every frame. The
+bench measures all three figures on release 2.0's copy in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 12 26
+
+   * - figure
+     - release 1.4
+     - release 2.0
+     - bound
+     - bench figure
+   * - frame latency (cycles)
+     - 31
+     - 31
+     - 40
+     - ``bench_frame_latency``
+   * - readout pass (cycles)
+     - 1,035
+     - 1,034
+     - 1,100
+     - ``bench_readout_cycles``
+   * - frame at full input rate (cycles)
+     - 512
+     - 512
+     - 512
+     - ``bench_frame_cycles``
+
+Outline, utilization and size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps release 1.4's outline, 2,509.92 x 1,254.96 um in revision A and 2,509.92 x
+1,168.02 um in revision B, which the grade's settings give the floorplan as ``die_size``. The
+die-area goals are unchanged, and a comparison with release 1.4's pins must report no moved pin on
+any edge. Utilization then follows from the cells. The core outside the macros is 2.219 mm² in A and
+2.002 mm² in B, which release 1.4's 1.084 mm² of cells filled to 48.85% and 54.14%. The grade's
+registers and the synthesis at the shorter period add about 0.04 to 0.05 mm² (1.8 to 2.5 points),
+and the spare groups 0.73 points in A and 0.83 in B, as on release 1.3's layouts. Release 2.0
+therefore lies at about 51.5% in A and 57.5% in B with its spares.
+
+This is the drop-in exception to the 49% starting utilization. The chip keeps the outline, so the
+utilization check holds release 2.0 to its own band with the spare cells counted, 49.0 to 52.5% in A
+and 54.5 to 58.5% in B, with that reason in the settings. Release 2.0 measures 50.63% and 56.09%. Revision B is the grade's named risk. At
+54% its global route already had 1,649 tracks over the adjusted capacity, and release 2.0 puts about
+6% more cells into the same area. B's overflow is recorded at placement and after routing.
+
+The estimate was about 65,000 cells at synthesis, release 1.4's 63,877 and the grade's registers.
+Synthesis of release 1.4's copy at 6.25 ns alone counts 64,427 cells, and release 2.0 counts 63,829,
+since the bank loop's add-or-max is now one adder and one comparator. The locked ceiling stays
+66,000, as for release 1.4. Spare cells are added in the layout and are not in that count.
+
+The static drop grows with the power, roughly in proportion to the clock, from the 0.12% measured
+at 140 MHz to about 0.14%, far inside the block's 1.5% share. The grid stays as it is.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries release 1.3's spare groups, with the same cells, ties and 200 um coverage rule,
+but they are placed with the other cells, before clock tree synthesis and routing. Clock pins are
+tied low and the spare flops stay outside the chains, as before. A ``dont_touch`` flop stops the
+tree builder, so the spare flops take ``dont_touch`` only after the tree is built and before its
+repair. Every spare pin then stays reachable by the router, which release 1.3's groups, added after
+routing, did not give.
+
+Building release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is built as a copy, as releases 1.2 to 1.4 are. Make applies release 1.2's and 1.4's
+patches to the frozen RTL, model, bench and cases, then the grade's patch series (``grade/*.patch``,
+in the order that ``grade/source.mk`` lists) into ``build/grade/src``. The copy's design description
+names those sources and the 6.25 ns clock. Releases 1.1 to 1.4 stay unchanged bit for bit, so every
+change for release 2.0 is either a patch on the copy or a flow or constraint setting that only
+``GRADE=160`` switches on. The reference model stays release 1.4's, and the testbench runs on the
+copy unchanged, with its cases and bench patches. Release 2.0's RTL can be read as a whole in the
+copy once make has built it.
+
+``make GRADE=160 grade-src`` builds the copy, and ``make GRADE=160 REV=a detail_place`` (and
+``REV=b``) takes it through synthesis to detailed placement in ``build/grade/flow``, with the grade's
+settings for each revision. The constraints stay one file a mode. With ``SPEED_GRADE=160`` they set
+``clk`` to 6.25 ns and the reset bound to 6.0 ns, and add the bank loop's two-cycle paths.

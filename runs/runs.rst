@@ -329,6 +329,127 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      - 0
      - 63,867, 1.189
      - r18
+   * - 43
+     - 412ced0
+     - A 2.0
+     - detailed placement, release 1.4's RTL
+     - +0.040
+     - 0
+     -
+     -
+     -
+     - 64,427, 1.091
+     - r19
+   * - 43
+     - 412ced0
+     - B 2.0
+     - detailed placement, release 1.4's RTL
+     - +0.039
+     - 0
+     -
+     -
+     -
+     - 64,427, 1.091
+     - r19
+   * - 44
+     - 83c1a21
+     - A 2.0
+     - detailed placement, bank loop
+     - +0.157
+     - 0
+     -
+     -
+     -
+     - 63,632
+     - r19
+   * - 44
+     - 83c1a21
+     - B 2.0
+     - detailed placement, bank loop
+     - +0.159
+     - 0
+     -
+     -
+     -
+     - 63,632
+     - r19
+   * - 45
+     - 6fe7f2a
+     - A 2.0
+     - detailed placement, readout
+     - +0.153
+     - 0
+     -
+     -
+     -
+     - 65,003
+     - r19
+   * - 45
+     - 6fe7f2a
+     - B 2.0
+     - detailed placement, readout
+     - +0.157
+     - 0
+     -
+     -
+     -
+     - 65,003
+     - r19
+   * - 46
+     - 945588b
+     - A 2.0
+     - detailed placement, enables
+     - +0.157
+     - 0
+     -
+     -
+     -
+     - 64,629
+     - r19
+   * - 46
+     - 945588b
+     - B 2.0
+     - detailed placement, enables
+     - +0.159
+     - 0
+     -
+     -
+     -
+     - 64,629
+     - r19
+   * - 47
+     - 4d4d1dc
+     - A 2.0
+     - spare groups placed
+     - +0.157
+     - 0
+     -
+     - (1,242)
+     -
+     - 63,829, 1.107
+     - r19
+   * - 47
+     - 4d4d1dc
+     - B 2.0
+     - spare groups placed
+     - +0.160
+     - 0
+     -
+     - (1,869)
+     -
+     - 63,829, 1.107
+     - r19
+   * - 48
+     - 945588b
+     - A 2.0
+     - detailed placement, synthesis at 92%
+     - +0.156
+     - 0
+     -
+     -
+     -
+     - 65,150, 1.121
+     - r19
 
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
 repair, which sets the outline, except from run 6 on, where it is the routed cell area that sign-off
@@ -356,3 +477,9 @@ comparison, project checks and hand-off views of release 1.4, and a mutants-only
 ``make signoff`` over releases 1.1 to 1.4 with ``--record``; its rows here are release 1.4's, and the
 other six configurations' verdicts are in r18. Runs 41 and 42 (the kit's extra DRC rules on release
 1.4's GDS, both clean, r18) have no row of their own.
+
+Runs 43 to 48 are release 2.0's, the 160 MHz grade at 6.25 ns, whose rows are marked 2.0. Their slack
+is the flow's own at detailed placement with ideal clocks, their overflow the route estimate's tracks
+over the adjusted capacity at placement, and their area the cell area before repair with scan flops.
+Runs 44 to 46 each place one patch on release 1.4's copy in a folder of its own, and their cell count
+is that copy's. Run 48 was not taken.
