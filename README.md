@@ -50,6 +50,15 @@ an input of those layouts, and revision A's layout of release 1.1 is bit for bit
 (run 20b), on those of release 1.3 at commit 79025f6 (run 31) and on those of release 1.4 at commit
 c03e3aa (run 39) and again in run 40.
 
+Release 2.0, the 160 MHz speed grade (`clk` at 6.25 ns) on release 1.4's outlines and pins, is under
+way: its RTL is in, and both revisions are placed with their spare groups at +0.157 ns (A) and
++0.160 ns (B) with ideal clocks, 63,829 cells at synthesis against the ceiling of 66,000, and every
+pin at release 1.4's place (runs 43 to 48 at commit 4d4d1dc, `runs/r19_speed_grade_placement.rst`).
+Its clock tree, routing and sign-off have not been run, so nothing of release 2.0 is signed off. Its
+sources are release 1.4's copy with the grade's patches (`grade/*.patch`): `make GRADE=160
+grade-src` writes them whole to `build/grade/src`, and `make GRADE=160 REV=a|b spare_place` takes
+them through synthesis and placement in `build/grade/flow`.
+
 ![Revision A with its spare-cell groups](runs/bulldog_a_spare.png)
 
 Release 1.3's groups on revision A (run 29): the macros in green and a mark on each of the 55 groups,
@@ -238,12 +247,15 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the design and bench
-checks of the patched copies of releases 1.2 and 1.4 on the ECO, spare and metal configurations,
-synthesis and revision A through scan stitching with the equivalence proof against the RTL, the
-floorplan checks of both revisions (with their failing case), the failing cases of the layer comparison
-and the spare coverage, the early sign-off of both placed revisions, and the project's own checks (scan
-shift, reset from unknown, pin comparison, clock budgets, hand-off views, spare cells, with their
-failing cases). Its mutant step can end either way on the same commit, as the status above says.
+checks of the patched copies of releases 1.2 and 1.4 on the ECO, spare and metal configurations, the
+failing cases of the project's own checks (floorplan, layer comparison, spare coverage, scan shift,
+reset from unknown, pin comparison, clock budgets, top metal, hand-off views), and then release 2.0:
+its design and bench checks on both 160 MHz configurations, synthesis and revision A through scan
+stitching with the equivalence proof against the RTL, both revisions placed with their spare groups
+under the floorplan, scan and utilization targets, the early sign-off of both, the scan shift, the
+reset from unknown, the pin comparisons between the revisions and against release 1.4, and the bank
+loop's proof, each check with its failing case. Its mutant step can end either way on the same
+commit, as the status above says.
 
 Other targets: `make synth`, `make place REV=a|b`, `make route REV=a|b` (to GDS, ECO included),
 `make signoff`, `make record`, `make release`, `make handoff` (GDS, LEF, netlist, SDC, and Liberty and
@@ -257,4 +269,10 @@ spare-layout-a|b`, `make spare-coverage REV=a|b`, `make spare-proof-a|b`, `make 
 `make spare-project-checks`, `make spare-picture` and `make spare-handoff`. For release 1.4: `make
 metal-src`, `make metal-synth`, `make metal-bench-patched`, `make metal-bench-frozen`, `make
 metal-layout-a|b`, `make metal-proof-a|b`, `make test-metal-proof`, `make compare-layers REV=a|b`,
-`make metal-project-checks`, `make metal-picture` and `make metal-handoff`. Build results go to `build/`, which each checkout creates afresh.
+`make metal-project-checks`, `make metal-picture` and `make metal-handoff`. For release 2.0 (each with `GRADE=160`): `make
+grade-src`, `make grade-model-check`, `make grade-function-check`, `make grade-proof` and `make
+test-grade-proof` (the bank loop's two-cycle paths), `make REV=a|b spare_place`, `make REV=a|b
+route_estimate` (global-route overflow of the placed layout), `make grade-checks` (coverage,
+utilization, floorplan and scan targets, scan shift), `make release-pins`, `make REV=a|b path-classes
+PATH_STAGE=spare_place` (the worst placed path into each unit and each SRAM read) and `make REV=a|b
+picture`. Build results go to `build/`, which each checkout creates afresh.
