@@ -47,8 +47,9 @@ proc tree_nets_above {net} {
 }
 
 # The cells that drive a macro's branch net from a net of the tree: a buffer, or an inverter from a
-# net of the opposite edge, and a second buffer after it. The steps run from the least delay to the most.
-set macro_clock_steps {{0} {1} {0 0} {0 1} {1 1}}   ;# sizes, 0 strong and 1 weak
+# net of the opposite edge, of one of three sizes, and a second buffer after it. The steps run from
+# the least delay to the most.
+set macro_clock_steps {{0} {1} {2} {0 1} {0 2} {1 2} {2 2}}   ;# sizes, from the strongest
 
 proc build_branch {name branch parent same step location} {
   global block

@@ -16,7 +16,9 @@ set spare_tie_layers Metal1-Metal4
 
 # CLOCK TREE
 set spare_flops spare_*_flop_*     ;# held once the trees stand, since a held register stops the tree builder
-set macro_clock_lead {0.2 0.3}     ;# ns by which each SRAM's clock leads its capture flops
-set macro_clock_rounds 8
-set macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_1}     ;# strong and weak
-set macro_clock_inverters {sg13g2_inv_4 sg13g2_inv_1}
+# Each SRAM's clock leads the mean of its capture flops by 0.2 to 0.3 ns. The stage aims inside that
+# window, since later branches move the earlier ones by up to 0.02 ns.
+set macro_clock_lead {0.22 0.28}   ;# ns
+set macro_clock_rounds 10
+set macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set macro_clock_inverters {sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1}
