@@ -212,24 +212,28 @@ grade-function-check: $(GRADE_SRC)/design.json
 	done
 
 # WHOLE SIGN-OFF
-# Both revisions to GDS (release 1.1), then on each routed database the functional ECO of release 1.2,
+# Release 2.0's revisions to GDS with the bank loop's proof, both revisions of release 1.1, then on each routed database the functional ECO of release 1.2,
 # the spare cells of release 1.3 and the metal-only change of release 1.4, each with its proofs and
 # failing cases, and the comparison of release 1.3's masks with release 1.4's. The sign-off command then
-# runs on every layout, SIGNOFF_SIDE_BY_SIDE configurations at a time with SIGNOFF_CORES threads each,
-# every run in its own folder with its log beside it, and the project's own checks follow on all
+# runs on all ten layouts, SIGNOFF_SIDE_BY_SIDE configurations at a time with SIGNOFF_CORES threads
+# each, every run in its own folder with its log beside it, and the project's own checks follow on all
 # layouts. Every step runs, and the target fails if any of them failed. make record runs the same
 # configurations one at a time with --record, which renews runs/signoff.csv.
 # The newest release comes first, so that a run stopped part way has judged it. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv from the same runs; side by side, each run writes its row as it ends.
-SIGNOFF_CONFIGS      := bulldog_a_metal bulldog_b_metal bulldog_a_spare bulldog_b_spare bulldog_a_eco bulldog_b_eco \
+SIGNOFF_CONFIGS      := bulldog_a_160 bulldog_b_160 bulldog_a_metal bulldog_b_metal bulldog_a_spare bulldog_b_spare bulldog_a_eco bulldog_b_eco \
                         bulldog_a bulldog_b
 SIGNOFF_SIDE_BY_SIDE ?= 1
 SIGNOFF_FLAGS        ?=
 
 signoff:
+	@$(MAKE) --no-print-directory GRADE=160 REV=a route
+	@$(MAKE) --no-print-directory GRADE=160 REV=b route
 	@$(MAKE) --no-print-directory REV=a route
 	@$(MAKE) --no-print-directory REV=b route
 	@status=0; \
+	$(MAKE) --no-print-directory GRADE=160 grade-proof || status=1; \
+	$(MAKE) --no-print-directory GRADE=160 test-grade-proof || status=1; \
 	$(MAKE) --no-print-directory eco-layout-a eco-layout-b || status=1; \
 	$(MAKE) --no-print-directory eco-proof-a eco-proof-b || status=1; \
 	$(MAKE) --no-print-directory REV=a test-eco-proof || status=1; \
@@ -252,6 +256,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-project-checks || status=1; \
 	$(MAKE) --no-print-directory spare-project-checks || status=1; \
 	$(MAKE) --no-print-directory metal-project-checks || status=1; \
+	$(MAKE) --no-print-directory GRADE=160 grade-project-checks || status=1; \
+	$(MAKE) --no-print-directory GRADE=160 REV=a test-macro-lead || status=1; \
 	exit $$status
 
 record:

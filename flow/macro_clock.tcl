@@ -47,9 +47,14 @@ proc tree_nets_above {net} {
 }
 
 # The cells that drive a macro's branch net from a net of the tree: a buffer, or an inverter from a
-# net of the opposite edge, of one of three sizes, and a second buffer after it. The steps run from
-# the least delay to the most.
-set macro_clock_steps {{0} {1} {2} {0 1} {0 2} {1 2} {2 2}}   ;# sizes, from the strongest
+# net of the opposite edge, of one of three sizes, and a second buffer after it.
+# Each step is the first cell's size, the second cell's size or none, and where the cells stand: at the
+# macro's pin, or halfway to the driver of the net that feeds them or at that driver, which puts more of
+# the branch's wire after them.
+set macro_clock_steps {
+  {0 {} pin} {1 {} pin} {2 {} pin} {0 {} middle} {1 {} middle} {2 {} middle} {0 {} driver} {1 {} driver}
+  {2 {} driver} {0 1 pin} {0 2 pin} {1 2 pin} {2 2 pin}
+}
 
 proc build_branch {name branch parent same step location} {
   global block
@@ -63,7 +68,13 @@ proc build_branch {name branch parent same step location} {
   if {$inner ne "NULL"} {
     odb::dbNet_destroy $inner
   }
-  lassign [lindex $::macro_clock_steps $step] size delay_size
+  lassign [lindex $::macro_clock_steps $step] size delay_size where
+  if {$where ne "pin"} {
+    lassign [[[$parent getFirstOutput] getInst] getOrigin] driver_x driver_y
+    lassign $location pin_x pin_y
+    set share [expr {$where eq "driver" ? 1.0 : 0.5}]
+    set location [list [expr {round($pin_x + $share * ($driver_x - $pin_x))}] [expr {round($pin_y + $share * ($driver_y - $pin_y))}]]
+  }
   set master [lindex [expr {$same ? $::macro_clock_buffers : $::macro_clock_inverters}] $size]
   set first [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$first findITerm A] connect $parent
@@ -87,8 +98,29 @@ proc build_branch {name branch parent same step location} {
 }
 
 # Each round times every branch. One outside the window that is not settled moves: too late, a net up the
-# tree at the least delay, and too early, to the next step of delay on its net. Once no step is left to
-# try, the branch settles on the best one that it was timed with.
+# tree at the least delay, and too early, to the next step of delay on its net, or once those are spent
+# a net down. Once no step is left to try, the branch settles on the best one that it was timed with.
+# A net of the tree takes a branch only while it drives fewer inputs than the cells' fanout limit.
+proc has_room {net} {
+  set inputs 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  expr {$inputs < $::clock_cluster_size}
+}
+
+# The first candidate from the given index up that has room, or -1
+proc next_with_room {candidates index} {
+  for {set i $index} {$i < [llength $candidates]} {incr i} {
+    if {[has_room [lindex [lindex $candidates $i] 0]]} {
+      return $i
+    }
+  }
+  return -1
+}
+
 proc advance_macro_clocks {low high rounds} {
   global block
   set pins {}
@@ -109,9 +141,13 @@ proc advance_macro_clocks {low high rounds} {
       $iterm disconnect
       $iterm connect $branch
       lassign [$iterm getAvgXY] found x y
-      dict set pins $pin [dict create name $name branch $branch candidates $candidates index 0 step 0 \
+      set index [next_with_room $candidates 0]
+      if {$index < 0} {
+        error "no net above $pin has room for its branch"
+      }
+      dict set pins $pin [dict create name $name branch $branch candidates $candidates index $index step 0 \
         flops [capture_flops $macro] location [list $x $y] tried {} settled 0]
-      build_branch $name $branch {*}[lindex $candidates 0] 0 [list $x $y]
+      build_branch $name $branch {*}[lindex $candidates $index] 0 [list $x $y]
     }
   }
 
@@ -130,10 +166,14 @@ proc advance_macro_clocks {low high rounds} {
         continue
       }
       set next ""
-      if {$lead < $low && $index + 1 < [llength $candidates] && ![dict exists $tried "[expr {$index + 1}] 0"]} {
-        set next [list [expr {$index + 1}] 0]
+      set up [next_with_room $candidates [expr {$index + 1}]]
+      if {$lead < $low && $up >= 0 && ![dict exists $tried "$up 0"]} {
+        set next [list $up 0]
       } elseif {$lead > $high && $step + 1 < [llength $::macro_clock_steps] && ![dict exists $tried "$index [expr {$step + 1}]"]} {
         set next [list $index [expr {$step + 1}]]
+      } elseif {$lead > $high && $index > 0 && [has_room [lindex [lindex $candidates [expr {$index - 1}]] 0]]
+                && ![dict exists $tried "[expr {$index - 1}] 0"]} {
+        set next [list [expr {$index - 1}] 0]
       }
       if {$next eq "" || $round == $rounds} {
         # No step left: the best one tried
@@ -167,5 +207,6 @@ proc advance_macro_clocks {low high rounds} {
     set lead [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - [clock_arrival $pin]}]
     puts [format "report: macro clock %s %.3f ns ahead of its %d capture flops, from %s at step %d" $pin $lead \
       [llength $flops] [[lindex [lindex $candidates $index] 0] getName] $step]
+    puts "report: macro clock $pin tried (net, step, lead): [lmap {choice value} $tried { format "%s %.3f" $choice $value }]"
   }
 }

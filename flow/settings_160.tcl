@@ -15,6 +15,11 @@ set spare_padding 1                ;# free sites on each side of a spare, the ro
 set spare_tie_layers Metal1-Metal4
 
 # CLOCK TREE
+# With the grade's registers the readout clock gate has registers north of the middle pair in revision
+# A too, whose branch came out 0.25 ns after the rest of the tree, so both revisions split that gate as
+# release 1.x's revision B does.
+set split_gates {u_cg_readout.u_cell}
+set split_buffer sg13g2_buf_16
 set spare_flops spare_*_flop_*     ;# held once the trees stand, since a held register stops the tree builder
 # Each SRAM's clock leads the mean of its capture flops by 0.2 to 0.3 ns. The stage aims inside that
 # window, since later branches move the earlier ones by up to 0.02 ns.

@@ -5,7 +5,7 @@
 RELEASE_LEF_DIR ?= $(METAL)/handoff
 release_reference = $(if $(wildcard $(RELEASE_LEF_DIR)/$(TOP)_$(1).lef),--lef $(RELEASE_LEF_DIR)/$(TOP)_$(1).lef,--table doc/pins_$(1).rst)
 
-.PHONY: release-pins test-release-pins
+.PHONY: release-pins test-release-pins grade-project-checks test-macro-lead
 
 release-pins:
 	@status=0; \
@@ -22,3 +22,29 @@ test-release-pins:
 	$(call expect_failure,moved_release_pin,$(PYTHON) scripts/compare_release_pins \
 	  --table $(CHECKS_OUT)/cases/moved_release_pin.rst --def $(BUILD)/a/$(CHECK_STAGE).def,\
 	  'FAIL release pins: pin ddc_valid moved' 'FAIL release pins: pin clk moved from Metal4')
+
+# PROJECT CHECKS
+# The project's checks on release 2.0's routed layouts, with GRADE=160: reset from an unknown state,
+# pins of B against A and of both against release 1.4, and on each revision the floorplan and scan
+# targets with the spares, the scan shift, utilization, clock budgets with the macros' leads,
+# TopMetal2 spacing and spare coverage. Every check runs, and the target fails if any failed.
+grade-project-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory CHECKS_OUT=$(GRADE_CHECKS) reset-x || failed="$$failed reset-x"; \
+	$(MAKE) --no-print-directory CHECK_STAGE=final compare-pins || failed="$$failed compare-pins"; \
+	$(MAKE) --no-print-directory CHECK_STAGE=final release-pins || failed="$$failed release-pins"; \
+	for rev in a b; do \
+	  for check in grade-floorplan grade-scan-shift grade-utilization grade-spare-coverage clock-skew top-metal; do \
+	    $(MAKE) --no-print-directory REV=$$rev GRADE_STAGE=final CHECKS_OUT=$(GRADE_CHECKS) $$check \
+	      || failed="$$failed $$check-$$rev"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 2.0 project checks failed:$$failed"; exit 1; fi; \
+	echo "release 2.0 project checks passed"
+
+# A window that no macro's lead can meet must fail the clock check on the routed layout.
+test-macro-lead: $(LAYOUT)/final.odb
+	$(call expect_failure,macro_lead,SPREAD_BUDGET=0.30 MACRO_LEAD_WINDOW="0.6 0.7" INSERTION_BUDGET=2.5 \
+	  LAYOUT_DEF=$(LAYOUT)/final.def MODE_SDC=sdc/func.sdc CLOCK=clk SPEF= RCX_RULES=$(RCX_RULES) \
+	  SPEF_OUT=$(CHECKS_OUT)/cases/macro_lead.spef $(RUN_PNR) scripts/clock_skew.tcl,\
+	  'leads its capture flops by' 'outside 0.60 to 0.70 ns')

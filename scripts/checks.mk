@@ -14,7 +14,8 @@ RCX_RULES      := $(PLATFORM)/rcx_patterns.rules
 # a shift cycle of 40 ns leaves the scan clock twice as much.
 CLOCK_MODES    := func:clk:2.5 shift:scan_clk:5.0
 # The plan's spread budgets at the slow corner, in ns.
-CLOCK_BUDGETS  := SPREAD_BUDGET=0.30 MACRO_SPREAD_BUDGET=0.35
+# Release 2.0 clocks each SRAM ahead of its capture flops, so its macros are held to that lead instead.
+CLOCK_BUDGETS   = SPREAD_BUDGET=0.30 $(if $(GRADE_SUFFIX),MACRO_LEAD_WINDOW="0.2 0.3",MACRO_SPREAD_BUDGET=0.35)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CASES          := tests/cases
 
@@ -57,7 +58,7 @@ clock-skew:
 	  $(CLOCK_BUDGETS) INSERTION_BUDGET=$$insertion LAYOUT_DEF=$(ROUTED_DEF) MODE_SDC=sdc/$$mode.sdc CLOCK=$$clock SPEF=$(ROUTED_SPEF) RCX_RULES=$(RCX_RULES) \
 	    SPEF_OUT=$(CHECKS_OUT)/$(REV)/clock_skew.spef $(RUN_PNR) scripts/clock_skew.tcl \
 	    > $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log 2>&1; status=$$?; \
-	  grep -E "^(insertion|skew|pass|FAIL)" $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log; \
+	  grep -E "^(insertion|skew|macro|pass|FAIL)" $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log; \
 	  if [ $$status -ne 0 ]; then \
 	    grep -q "^FAIL" $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log || tail -20 $(CHECKS_OUT)/$(REV)/clock_skew_$$mode.log; \
 	    exit 1; \

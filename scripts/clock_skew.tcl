@@ -122,12 +122,57 @@ puts [format "skew: arrival spread %.3f ns at the flops, %.3f ns with macros, fr
 puts [format "skew: worst setup skew %.3f ns from %s to %s, uncertainty and CRPR included" $setup_skew $setup_source $setup_target]
 puts [format "skew: worst hold skew %.3f ns from %s to %s" $hold_skew $hold_source $hold_target]
 
+# MACRO LEADS
+# How far each macro's clock pin leads the mean late arrival at the flops that capture its outputs
+set leads {}
+foreach macro $macros {
+  lassign $macro early late name
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        set pin [get_pins -quiet "[[$load getInst] getName]/CLK"]
+        if {[$load getInst] ne $inst && [llength $pin]} {
+          lappend flops [get_property $pin arrival_max_rise]
+        }
+      }
+    }
+  }
+  if {![llength $flops]} {
+    fail "no capture flop of $name"
+  }
+  set lead [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops]) - $late}]
+  lappend leads [list $lead $name]
+  puts [format "macro: %s arrival %.3f ns, %.3f ns ahead of its %d capture flops" $name $late $lead [llength $flops]]
+}
+
 # BUDGETS
+# A grade whose macros lead their capture flops by design gives a window for the leads in place of a
+# spread budget that counts the macros.
 set measured [dict create \
   SPREAD_BUDGET [list "arrival spread at the flops" [expr {$flop_last - $flop_first}]] \
-  MACRO_SPREAD_BUDGET [list "arrival spread with the macros" [expr {[lindex $latest 1] - [lindex $earliest 1]}]] \
   INSERTION_BUDGET [list "latest arrival" [lindex $latest 1]]]
+if {![info exists ::env(MACRO_LEAD_WINDOW)]} {
+  dict set measured MACRO_SPREAD_BUDGET [list "arrival spread with the macros" [expr {[lindex $latest 1] - [lindex $earliest 1]}]]
+}
 set over 0
+if {[info exists ::env(MACRO_LEAD_WINDOW)]} {
+  lassign $::env(MACRO_LEAD_WINDOW) low high
+  if {![string is double -strict $low] || ![string is double -strict $high]} {
+    fail "MACRO_LEAD_WINDOW is no pair of numbers"
+  }
+  if {![llength $leads]} {
+    fail "no macro to hold to MACRO_LEAD_WINDOW"
+  }
+  foreach pair $leads {
+    lassign $pair lead name
+    if {$lead < $low || $lead > $high} {
+      puts [format "FAIL clock skew: %s leads its capture flops by %.3f ns, outside %.2f to %.2f ns" $name $lead $low $high]
+      incr over
+    }
+  }
+}
 dict for {name figure} $measured {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     fail "no budget $name"
