@@ -48,13 +48,10 @@ proc tree_nets_above {net} {
 
 # The cells that drive a macro's branch net from a net of the tree: a buffer, or an inverter from a
 # net of the opposite edge, of one of three sizes, and a second buffer after it.
-# Each step is the first cell's size, the second cell's size or none, and where the cells stand: at the
-# macro's pin, or halfway to the driver of the net that feeds them or at that driver, which puts more of
-# the branch's wire after them.
-set macro_clock_steps {
-  {0 {} pin} {1 {} pin} {2 {} pin} {0 {} middle} {1 {} middle} {2 {} middle} {0 {} driver} {1 {} driver}
-  {2 {} driver} {0 1 pin} {0 2 pin} {1 2 pin} {2 2 pin}
-}
+# Each step is the first cell's size and the second cell's size or none. Both stand at the macro's
+# pin, since a branch cell placed away from it moved the lead by up to 0.1 ns between the tree's
+# estimate and the routed wires.
+set macro_clock_steps {{0 {}} {1 {}} {2 {}} {0 1} {0 2} {1 2} {2 2}}
 
 proc build_branch {name branch parent same step location} {
   global block
@@ -68,13 +65,7 @@ proc build_branch {name branch parent same step location} {
   if {$inner ne "NULL"} {
     odb::dbNet_destroy $inner
   }
-  lassign [lindex $::macro_clock_steps $step] size delay_size where
-  if {$where ne "pin"} {
-    lassign [[[$parent getFirstOutput] getInst] getOrigin] driver_x driver_y
-    lassign $location pin_x pin_y
-    set share [expr {$where eq "driver" ? 1.0 : 0.5}]
-    set location [list [expr {round($pin_x + $share * ($driver_x - $pin_x))}] [expr {round($pin_y + $share * ($driver_y - $pin_y))}]]
-  }
+  lassign [lindex $::macro_clock_steps $step] size delay_size
   set master [lindex [expr {$same ? $::macro_clock_buffers : $::macro_clock_inverters}] $size]
   set first [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$first findITerm A] connect $parent

@@ -5,7 +5,7 @@
 RELEASE_LEF_DIR ?= $(METAL)/handoff
 release_reference = $(if $(wildcard $(RELEASE_LEF_DIR)/$(TOP)_$(1).lef),--lef $(RELEASE_LEF_DIR)/$(TOP)_$(1).lef,--table doc/pins_$(1).rst)
 
-.PHONY: release-pins test-release-pins grade-project-checks test-macro-lead
+.PHONY: release-pins test-release-pins grade-project-checks test-macro-lead grade-handoff
 
 release-pins:
 	@status=0; \
@@ -48,3 +48,12 @@ test-macro-lead: $(LAYOUT)/final.odb
 	  LAYOUT_DEF=$(LAYOUT)/final.def MODE_SDC=sdc/func.sdc CLOCK=clk SPEF= RCX_RULES=$(RCX_RULES) \
 	  SPEF_OUT=$(CHECKS_OUT)/cases/macro_lead.spef $(RUN_PNR) scripts/clock_skew.tcl,\
 	  'leads its capture flops by' 'outside 0.60 to 0.70 ns')
+
+# HAND-OFF VIEWS
+# The views of both revisions, checked as release 1.x's are, and each LEF's pins against release 1.4's.
+grade-handoff:
+	@$(MAKE) --no-print-directory handoff
+	@for rev in a b; do \
+	  echo "release pins, revision $$rev, $(HANDOFF)/$(TOP)_$$rev.lef"; \
+	  $(PYTHON) scripts/compare_release_pins $(call release_reference,$$rev) --new-lef $(HANDOFF)/$(TOP)_$$rev.lef || exit 1; \
+	done
