@@ -296,7 +296,7 @@ CI_STEPS := model-check function-check eco-function-check test-check-floorplan t
             test-spare-coverage test-project-checks test-check-views
 GRADE_CI_STEPS := grade-function-check ci-flow grade-floorplan-a grade-floorplan-b early-a early-b grade-scan-shift-a \
                   grade-scan-shift-b reset-x compare-pins release-pins test-release-pins grade-proof test-grade-proof \
-                  test-grade-utilization
+                  test-grade-utilization test-spare-access
 
 scan-shift-a scan-shift-b: scan-shift-%:
 	@$(MAKE) --no-print-directory REV=$* scan-shift
@@ -378,3 +378,4 @@ include eco/layers.mk
 include eco/metal.mk
 include grade/checks.mk
 include grade/proof.mk
+include grade/access.mk

@@ -26,15 +26,15 @@ test-release-pins:
 # PROJECT CHECKS
 # The project's checks on release 2.0's routed layouts, with GRADE=160: reset from an unknown state,
 # pins of B against A and of both against release 1.4, and on each revision the floorplan and scan
-# targets with the spares, the scan shift, utilization, clock budgets with the macros' leads,
-# TopMetal2 spacing and spare coverage. Every check runs, and the target fails if any failed.
+# targets with the spares, the scan shift, utilization, spare coverage and the spare pins' access,
+# clock budgets with the macros' leads and TopMetal2 spacing. Every check runs, and the target fails if any failed.
 grade-project-checks:
 	@failed=""; \
 	$(MAKE) --no-print-directory CHECKS_OUT=$(GRADE_CHECKS) reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory CHECK_STAGE=final compare-pins || failed="$$failed compare-pins"; \
 	$(MAKE) --no-print-directory CHECK_STAGE=final release-pins || failed="$$failed release-pins"; \
 	for rev in a b; do \
-	  for check in grade-floorplan grade-scan-shift grade-utilization grade-spare-coverage clock-skew top-metal; do \
+	  for check in grade-floorplan grade-scan-shift grade-utilization grade-spare-coverage spare-access clock-skew top-metal; do \
 	    $(MAKE) --no-print-directory REV=$$rev GRADE_STAGE=final CHECKS_OUT=$(GRADE_CHECKS) $$check \
 	      || failed="$$failed $$check-$$rev"; \
 	  done; \

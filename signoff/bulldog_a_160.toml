@@ -53,7 +53,6 @@ extra_rules = false
 
 [power]
 mode = "func"
-workload = "test=workload"
 
 # Ports in the mode where they carry no traffic. The specification budgets each port only in its own
 # mode. These entries state the budgets that the SDC gives elsewhere, so that no path is unconstrained.
