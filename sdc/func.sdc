@@ -3,6 +3,7 @@
 set grade_160 [expr {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "160"}]
 set clk_period [expr {$grade_160 ? 6.25 : 7.142}]
 set reset_bound [expr {$grade_160 ? 6.0 : 7.0}]
+set north_budget [expr {$grade_160 ? 3.125 : 3.6}]
 
 # CLOCKS
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -51,9 +52,9 @@ set_output_delay {*}$core -min 0.0 [get_ports swp_overrun]
 # NORTH INTERFACE
 # The scan pins carry no traffic in this mode. They get half the clk period so that the scan flops' shift inputs stay constrained.
 set north_in [get_ports {scan_in* scan_en scan_mode}]
-set_input_delay {*}$core -max 3.6 $north_in
+set_input_delay {*}$core -max $north_budget $north_in
 set_input_delay {*}$core -min 0.1 $north_in
-set_output_delay {*}$core -max 3.6 [get_ports scan_out*]
+set_output_delay {*}$core -max $north_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # RESET

@@ -59,12 +59,12 @@ mode = "func"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.1, 3.6]
+input_ns = [0.1, 3.125]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 3.125]
 
 [[timing.port]]
 name = "ddc_*"
