@@ -243,7 +243,8 @@ that covers it.
        word and the result register to the macro's data inputs and the result register are two-cycle
        paths, each with a proof, and the SDC names those paths alone.
      - the placed ``bank_update`` at 6.25 ns before and after, runs 43 and 44
-       (``runs/r19_speed_grade_placement.rst``);
+       (``runs/r19_speed_grade_placement.rst``); the routed sign-off, where no bank loop path is among
+       the worst, run 55;
        ``make grade-proof`` and its failing case on a changed enable, ``make test-grade-proof``; the
        bench on release 2.0 (``spacing3``, ``random_mix``, ``workload``: several bins a point at
        spacings of two and three cycles)
@@ -257,10 +258,10 @@ that covers it.
        The macros' address, data and mask setups are negative and absorb it, and ``WEN``, ``REN``
        and ``MEN`` come from registers beside the macro. The flops' budgets are unchanged, and the
        macros' arrivals are recorded beside them.
-     - every macro read path placed at 6.25 ns in both revisions, run 47 (r19); each macro's clock
-       arrival and its read path's slack after routing in the sign-off runs of ``bulldog_a_160`` and
-       ``bulldog_b_160``, and ``make clock-skew`` on both layouts with the macros' arrivals (not run
-       yet)
+     - every macro read path placed at 6.25 ns in both revisions, run 47 (r19); each macro's read
+       path at sign-off (+0.291 to +0.475 ns) and its clock arrival and lead after routing (0.205 to
+       0.312 ns; two of 24 outside the window by 0.012 and 0.009 ns), runs 53 and 55
+       (``runs/r20_speed_grade_signoff.rst``), from ``make GRADE=160 grade-project-checks``
    * - G3
      - The outline is fixed and the grade adds cells. About 0.05 mm² takes A from 48.85% to about
        51.2% and B from 54.14% to about 56.8%, more with the spares, outside the utilization bands
@@ -272,7 +273,8 @@ that covers it.
        reason. B's routability is the named risk.
      - ``make GRADE=160 grade-utilization`` on both revisions with the grade's band, and its failing
        case ``make test-grade-utilization``; B's global-route overflow at placement (``make GRADE=160
-       route_estimate``, run 47: 1,242 tracks in A, 1,869 in B) and after routing (not run yet)
+       route_estimate``, run 47: 1,242 tracks in A, 1,869 in B), at global route (2,618 and 1,494,
+       all with free tracks) and after routing (no router violation), run 53
    * - G4
      - Spares placed before the clock tree are set ``dont_touch`` as in release 1.3. A ``dont_touch``
        flop stops the tree builder, so clock tree synthesis fails.
@@ -280,7 +282,8 @@ that covers it.
      - The spare flops take ``dont_touch`` after the tree is built and before repair.
      - the spare stage ahead of the clock tree in release 2.0's flow on both revisions (``make
        GRADE=160 spare_place``, then ``cts``), with the spares' count unchanged after repair and the
-       200 um coverage measured, run 47
+       200 um coverage measured, run 47; 108 and 106 spare flops held once the trees stood, and the
+       same 1,188 and 1,166 spares in the routed layouts, run 53
    * - G5
      - The first draft of the locked limits set the cell ceiling at 134,000, twice a new estimate,
        where release 1.4's is 66,000, twice the requirements' estimate. That relaxes the bar.
@@ -288,7 +291,7 @@ that covers it.
      - The locked ceiling stays 66,000. The plan's estimate is about 65,000 at synthesis, spares
        excluded, since they are added in the layout.
      - 63,829 cells at synthesis, run 47; sign-off ``size`` on ``bulldog_a_160`` and
-       ``bulldog_b_160`` (not run yet)
+       ``bulldog_b_160``, 63,819 counted, run 55
 
 The same review found sound the frame latency and readout pass held in cycles, the port budgets held
 in ns, the timing of the clock-gate enables, the OCV cost of clock insertion, revision B's pin

@@ -183,6 +183,62 @@ it is, and release 1.4 adds one load to one leaf of each revision.
 ``clk``. The block ignores west words and triggers until edge *R* + 264 after the release, where *R*
 is the first edge at which ``rst_n`` is sampled high.
 
+Release 2.0 at 160 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs ``clk`` at 6.25 ns and drops in for release 1.4: every pin of each revision keeps
+release 1.4's place, layer and size, and the outlines are the same (``make GRADE=160 grade-handoff``
+compares each LEF with release 1.4's pin table). The port budgets are the same in ns, so the
+neighbours see the same input and output windows within a shorter cycle. What changes for the chip
+is the clock: its period, and the block's insertion delay, which the chip tree must again deliver
+ahead of the neighbours' registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 25 25
+
+   * - corner
+     - revision
+     - mean arrival (ns)
+     - model, earliest (ns)
+     - model, latest (ns)
+   * - slow
+     - A
+     - 1.99
+     - 1.45
+     - 1.87
+   * - typical
+     - A
+     - 1.26
+     - 0.99
+     - 1.26
+   * - fast
+     - A
+     - 0.85
+     - 0.69
+     - 0.92
+   * - slow
+     - B
+     - 2.19
+     - 1.58
+     - 2.12
+   * - typical
+     - B
+     - 1.38
+     - 1.05
+     - 1.40
+   * - fast
+     - B
+     - 0.92
+     - 0.72
+     - 0.97
+
+The mean arrivals come from the record sign-off of release 2.0 (run 55), the model figures from its
+hand-off views. Release 2.0's SRAMs are clocked 0.2 to 0.3 ns ahead of their registers inside the
+block, which changes nothing at the ports. The reset and scan pins, their minimum lengths and the
+scan clock are as in release 1.4, and the power grid is the same; the block draws about 108 mW (A)
+and 107 mW (B) in the sustained workload, against 94 and 92 mW at 140 MHz.
+
 Sweeps
 ------
 

@@ -24,8 +24,8 @@ in which one layout of release 1.3 reached 26. Release 2.0 has not reached sign-
 The hand-off views of all eight layouts of releases 1.1 to 1.4 are built and checked. The IQ capture
 controller owner's acceptance of revision B's LEF is outside this repository and has not been given.
 
-Release 2.0 (under way)
------------------------
+Release 2.0 (160 MHz)
+---------------------
 
 Release 2.0 is the 160 MHz speed grade, with ``clk`` at 6.25 ns. It keeps release 1.4's outlines and
 pins. Its sources are release 1.4's copy with three patches (``grade/*.patch``). The trace-bank loop
@@ -36,10 +36,89 @@ reorder SRAMs and of every clock gate come from registers. The readout pass beca
 spare groups of release 1.3 are placed with the cells, before the clock tree.
 
 ``make GRADE=160 grade-src`` writes the sources whole to ``build/grade/src``, and
-``make GRADE=160 REV=a spare_place`` (and ``REV=b``) takes them through synthesis and placement in
-``build/grade/flow``. The figures below come from run 47 at commit 4d4d1dc, which holds the RTL of
-commit 945588b and the spare stage of commit d09850d. Runs 43 to 48 are recorded in
-``runs/r19_speed_grade_placement.rst``.
+``make GRADE=160 REV=a gds`` (and ``REV=b``) takes them to GDS in ``build/grade/flow``. The RTL is
+frozen at commit 945588b. The layouts of record were built at commit 9ea5301 on a clean clone (run 53)
+and signed off at commit 2666939 (run 55), which changed only the functional SDC of the scan pins.
+Each SRAM's clock pin takes a branch of the tree of its own, 0.2 to 0.3 ns ahead of its capture flops.
+Runs 43 to 48 (placement) are recorded in ``runs/r19_speed_grade_placement.rst`` and runs 49 to 57
+(clock tree, routing, sign-off) in ``runs/r20_speed_grade_signoff.rst``.
+
+.. list-table:: Routed and signed off, runs 53 and 55
+   :header-rows: 1
+   :widths: 30 20 16 16 18
+
+   * - target (specification or plan)
+     - limit
+     - revision A
+     - revision B
+     - from
+   * - verdict
+     - SIGNOFF PASS
+     - OPEN, mutants alone
+     - OPEN, mutants alone
+     - sign-off, run 55
+   * - setup, 6.25 ns, worst mode and corner
+     - at least 0
+     - +0.299 ns
+     - +0.291 ns
+     - sign-off ``slack``
+   * - hold, fast corner
+     - at least 0
+     - +0.104 ns
+     - +0.111 ns
+     - sign-off ``slack``
+   * - static IR drop, worst rail
+     - 3%
+     - 0.22% (2.61 mV)
+     - 0.18% (2.22 mV)
+     - sign-off ``ir``
+   * - DRC (main rules), LVS, antennas
+     - clean
+     - 0, clean, clean
+     - 0, clean, clean
+     - sign-off
+   * - cells
+     - at most 66,000
+     - 63,819
+     - same netlist
+     - sign-off ``size``
+   * - mutants, all modules / control
+     - 26 of 30 / 14 of 20
+     - **25 of 30, open** / 15 of 20
+     - **25 of 30, open** / 15 of 20
+     - sign-off ``mutants``
+   * - power, sustained workload
+     - 
+     - 108.6 mW
+     - 106.9 mW
+     - sign-off ``power``
+   * - flops' spread and latest arrival
+     - 0.30 and 2.5 ns (plan)
+     - 0.184, 2.114 ns
+     - 0.251, 2.379 ns
+     - ``make GRADE=160 grade-project-checks``
+   * - SRAMs' lead over their capture flops
+     - 0.2 to 0.3 ns (plan)
+     - 0.205 to **0.312** ns
+     - 0.207 to **0.309** ns
+     - the same
+   * - every cell near a whole spare group
+     - at most 200 um
+     - **5 cells over, 253.8 um**
+     - within 200 um
+     - the same
+   * - spare pins that a Via1 on the pin can reach
+     - all (plan)
+     - **2,937 of 3,186**
+     - **2,894 of 3,127**
+     - ``make GRADE=160 grade-spare-access``
+   * - pins against release 1.4 and B against A
+     - unmoved
+     - 111 of 111 in place
+     - 111 of 111 in place, none moved against A
+     - ``make GRADE=160 grade-project-checks``, ``grade-handoff``
+
+The placement figures that follow come from run 47 at commit 4d4d1dc.
 
 All slack here is the flow's own at the slow corner after placement, with ideal clocks and placement
 parasitics, scan flops, clock gates, 5% OCV and 0.21 ns uncertainty in. The bar for this step is a
@@ -116,12 +195,10 @@ capacity after its clock tree.
 
 What is not covered:
 
-- Release 2.0 has no clock tree, routing or sign-off as of run 48. When they are run, they get run
-  records of their own in ``runs/`` and rows in the table of runs.
-- The placed slacks have ideal clocks and placement parasitics. Release 1.x lost 0.5 to 1.7 ns
-  between placement and routed sign-off on the paths that the plan names.
-- ``signoff run --early`` ran on revision A's placed layout in these runs, and runs on both in CI.
-- Mutants and coverage were not run on release 2.0's RTL.
+- The mutant score and three project checks miss, each with its row in ``signoff/pending``.
+- ``make signoff`` over all five releases as one command was not run; its steps ran one by one.
+- The release bars (``--release``) were not run; with the mutant row open they fail.
+- The SRAMs are black boxes in DRC and LVS, and density was not checked.
 
 Release 1.4 (metal-only change)
 -------------------------------

@@ -450,6 +450,83 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      -
      - 65,150, 1.121
      - r19
+   * - 49
+     - 4d4d1dc
+     - A, B 1.x
+     - all eight layouts of releases 1.1 to 1.4 rebuilt
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20
+   * - 50
+     - 4d4d1dc
+     - A 2.0
+     - GDS, first pass
+     - +0.297
+     - 0
+     - +0.071
+     -
+     - 0
+     - 63,829
+     - r20
+   * - 50
+     - 4d4d1dc
+     - B 2.0
+     - GDS, first pass
+     - +0.251
+     - 0
+     - +0.082
+     -
+     - 0
+     - 63,829
+     - r20
+   * - 53
+     - 9ea5301
+     - A 2.0
+     - GDS
+     - +0.306
+     - 0
+     - +0.057
+     - (2,618)
+     - 0
+     - 63,829, 1.218
+     - r20
+   * - 53
+     - 9ea5301
+     - B 2.0
+     - GDS
+     - +0.199
+     - 0
+     - +0.078
+     - (1,494)
+     - 0
+     - 63,829, 1.205
+     - r20
+   * - 55
+     - 2666939
+     - A 2.0
+     - whole sign-off, recorded
+     - +0.299
+     - 0
+     - +0.104
+     -
+     - 0
+     - 63,819, 1.218
+     - r20
+   * - 55
+     - 2666939
+     - B 2.0
+     - whole sign-off, recorded
+     - +0.291
+     - 0
+     - +0.111
+     -
+     - 0
+     - 63,819, 1.205
+     - r20
 
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
 repair, which sets the outline, except from run 6 on, where it is the routed cell area that sign-off
@@ -483,3 +560,11 @@ is the flow's own at detailed placement with ideal clocks, their overflow the ro
 over the adjusted capacity at placement, and their area the cell area before repair with scan flops.
 Runs 44 to 46 each place one patch on release 1.4's copy in a folder of its own, and their cell count
 is that copy's. Run 48 was not taken.
+
+Runs 49 to 57 are release 2.0's clock tree, routing and sign-off (r20). Run 49 rebuilt releases 1.1
+to 1.4 on a clean clone and found all eight final DEFs equal to those of record. Runs 50 and 53 give
+the flow's own figures after its final stage, and their overflow the tracks over the adjusted capacity
+at global route, all with free tracks. Run 51 (a first sign-off of A, not recorded), run 52 (scratch
+builds of the macro clock branch) and run 54 (the first record runs, which failed setup on
+``scan_in[0]``) have no row of their own. Runs 56 and 57 are the kit's extra DRC rules on release
+2.0's GDS (r20).

@@ -1,0 +1,335 @@
+Release 2.0: clock tree, routing and sign-off at 160 MHz (runs 49 to 57)
+========================================================================
+
+Release 2.0's RTL is frozen at commit 945588b, the last of its three patches; every run here builds
+that RTL unchanged. Both revisions were taken through the clock tree, routing and the ECO stages to
+GDS, checked by the project's scripts and signed off with the locked limits of ``bulldog_a_160`` and
+``bulldog_b_160``. Slack figures of the flow are its own, with its extraction; those of sign-off are
+the sign-off command's at the worst mode and corner.
+
+Releases 1.1 to 1.4 unchanged (run 49)
+--------------------------------------
+
+A clean clone at commit 4d4d1dc, with an empty HOME, rebuilt every layout of releases 1.1 to 1.4
+(``make route`` for both revisions, then the ECO, spare and metal layouts of both) in 1,728 s with
+eight threads. All eight final DEFs were equal byte for byte to those of the release runs (39 and
+40 and their predecessors): ``flow``, ``eco``, ``spare`` and ``metal`` of A and B. The grade's changes
+to the shared scripts (the SDC by speed grade, ``die_size`` in the floorplan, the guarded blocks in
+detailed placement and the clock tree) therefore change nothing in the earlier releases. Later
+commits touch only the grade's settings, the project's checks and the branch script that only the
+grade sources.
+
+First pass (run 50)
+-------------------
+
+The first routed layouts (commit 4d4d1dc) passed routing with no violation and the flow's own timing
+at +0.297 ns (A) and +0.251 ns (B), but the clock check showed three faults:
+
+- A's flops spread 0.340 ns, over the plan's 0.30 ns. ``make gate-sinks`` put the late registers on
+  the readout gate, 76 of them north of the middle pair arriving up to 2.337 ns against 2.082 ns for
+  the rest, the fault that release 1.x mended in revision B alone. With the grade's registers A now
+  has it too, so the grade splits that gate in both revisions (``split_gates``). A's spread became
+  0.184 ns.
+- B's latest arrival was 2.650 ns against 2.5 ns, with 1,296 flops over 2.5 ns, and three of B's twelve
+  branches fell outside 0.2 to 0.3 ns. The first branch rule had hung up to three macro branches on
+  one net of the tree, nine inputs on the filter gate's root net in A, which sign-off's fanout limit of
+  8 also failed. A branch now joins only a net with fewer than eight inputs. B's latest arrival
+  became 2.379 ns in the next build, with nothing else changed in B's tree.
+- A first sign-off of revision A (run 51, not recorded) passed slack at 6.25 ns but failed
+  ``electrical`` on that fanout of 9, and ``power`` and ``ir`` on a workload named after release
+  1.1's bench runs. The configurations now take the run named after the workload, as the patched
+  ones do.
+
+Macro clock branch
+------------------
+
+``flow/macro_clock.tcl`` runs in the tree stage. Each SRAM clock pin gets a net of its own, driven by
+a buffer (or an inverter from a net of the opposite edge) at the pin, fed from a net higher up the
+gate's tree. Rounds of timing with placement parasitics move a branch that comes too late one net up,
+and one that comes too early to more delay (a weaker cell, then a second buffer), until the macro
+leads the mean arrival at its capture flops by 0.22 to 0.28 ns. Branch cells placed half way to the
+feeding net's driver met that window at the tree, but came out 0.07 to 0.10 ns further ahead once
+routed (run 52, scratch build), so the cells stay at the pin. The leads after routing:
+
+.. list-table:: Each SRAM's clock arrival and lead after routing, functional mode, slow corner (ns)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - macro clock pin
+     - A arrival
+     - A lead
+     - B arrival
+     - B lead
+   * - ``u_fft.u_delay0`` A, B
+     - 1.775
+     - 0.207
+     - 1.992
+     - 0.226
+   * - ``u_fft.u_delay1`` A, B
+     - 1.787
+     - 0.208
+     - 1.932
+     - 0.287
+   * - ``u_pfb.u_coef``
+     - 1.794
+     - 0.205
+     - 1.952
+     - 0.246
+   * - ``u_pfb.u_hist_i``
+     - 1.756
+     - 0.242
+     - 1.957
+     - 0.253
+   * - ``u_pfb.u_hist_q``
+     - 1.693
+     - **0.312**
+     - 1.963
+     - 0.245
+   * - ``u_reorder.u_mem``
+     - 1.763
+     - 0.248
+     - 1.996
+     - 0.207
+   * - ``u_stitch.u_bank0``
+     - 1.749
+     - 0.268
+     - 1.918
+     - **0.309**
+   * - ``u_stitch.u_bank1``
+     - 1.807
+     - 0.236
+     - 1.985
+     - 0.220
+   * - ``u_stitch.u_bank2``
+     - 1.779
+     - 0.254
+     - 2.006
+     - 0.226
+   * - ``u_stitch.u_bank3``
+     - 1.782
+     - 0.288
+     - 2.062
+     - 0.232
+
+Two branches miss the window by 0.012 and 0.009 ns. The filter gate's tree is three nets deep, and on
+``u_hist_q``'s net the steps gave 0.306 ns with one cell (0.327 and 0.326 with weaker ones, which are
+faster into a small load) and 0.171 to 0.194 ns with two; no step lands between. The miss stands in
+``signoff/pending`` as ``clock_budgets_160``. The flops meet their budgets: spread 0.184 ns (A) and
+0.251 ns (B), latest arrival 2.114 and 2.379 ns.
+
+Layouts of record (run 53)
+--------------------------
+
+A clean clone at commit 9ea5301 built both revisions (``make GRADE=160 REV=a gds``, then B) in 691 s
+with eight threads.
+
+.. list-table:: The flow's own figures at the slow corner (setup) and both corners (hold), ns
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - stage
+     - A
+     - B
+   * - placement with the spares, WNS
+     - +0.157
+     - +0.160
+   * - clock tree, after its repair
+     - +0.277, hold +0.032
+     - +0.301, hold +0.030
+   * - global route, over the adjusted capacity
+     - 2,618 tracks on 2,006 gcell edges, all with free tracks
+     - 1,494 tracks on 1,003 gcell edges, all with free tracks
+   * - detailed route, router violations
+     - 0
+     - 0
+   * - after the routed repair
+     - +0.306, hold +0.057
+     - +0.261, hold +0.054
+   * - final, antenna violations
+     - +0.306, hold +0.057, 0
+     - +0.199, hold +0.078, 0
+   * - cells without fill, diodes and macros
+     - 77,745 (1.218 mm²)
+     - 76,369 (1.205 mm²)
+
+B's tree ECO traded 0.06 ns of setup for hold. B's overflow at placement was 1,869 tracks (run 47),
+1,494 at global route after the tree, and detailed routing left no violation.
+
+The project's checks (``make GRADE=160 grade-project-checks``) on these layouts:
+
+- pass: reset from an unknown state (all 332 cycles known), B's west, east and south pins against A,
+  every pin of both against release 1.4's (111 of 111, outlines 2,509.92 x 1,254.96 and 1,168.02 um),
+  floorplan and scan targets with the spares, scan shift through all eight chains (1,189 to 1,190
+  flops each, spare flops on none), utilization 50.63% (A) and 56.09% (B) against the grade's bands,
+  TopMetal2 spacing, spare coverage of B;
+- fail: the two macro leads above; spare coverage of A, where 5 of 76,560 cells lie over 200 um from
+  every whole group (the worst, ``output14008``, at 253.8 um), port buffers that the tree's repair adds
+  after the spare stage; and the spare pin access (below).
+
+The spare groups went into the placed layout before the tree (G4): the tree stage held 108 spare
+flops in A and 106 in B once the trees stood, and the final layouts hold the same 1,188 and 1,166
+spare cells as the spare stage, by type, with no spare flop on a chain.
+
+Spare pins that the router can reach
+------------------------------------
+
+``scripts/spare_pin_access`` counts a pin as reachable where a crossing of the Metal2 tracks lies on
+its Metal1 shape and a Via1 there keeps its spacing to every other net's wiring, pins and
+obstructions. It leaves out the route beyond that via.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - layout
+     - reachable
+     - unreachable
+   * - release 2.0, A
+     - 2,937 of 3,186
+     - 249 in 52 of 54 groups
+   * - release 2.0, B
+     - 2,894 of 3,127
+     - 233 in 53 of 53 groups
+   * - release 1.3, A
+     - 2,904 of 3,245
+     - 341
+   * - release 1.3, B
+     - 2,991 of 3,304
+     - 313
+
+Most blocked pins lie under Metal2 signal and clock wires routed across them; the groups' own tie
+nets block 35 (A) and 45 (B). Most of the rest have a clear via on the next track, which the router
+reaches by a short Metal1 wire, as it did for release 1.4's change, but the check does not count that
+way, so it fails, and ``spare_access_160`` stands in ``signoff/pending``. Keeping Metal2 off the
+spares' track crossings while routing is the next measure; it was not tried.
+
+Sign-off
+--------
+
+The first record runs at commit 9ea5301 (run 54) failed ``slack`` in both revisions on one path,
+``scan_in[0]`` to the first flop of chain 0 in functional mode, by 0.045 ns (A) and 0.163 ns (B). The
+functional SDC gives the scan pins, which carry no traffic in that mode, half of ``clk``'s period;
+release 2.0 had kept release 1.x's 3.6 ns, 58% of 6.25 ns. The grade now takes 3.125 ns, and its
+configurations state the same budget.
+
+The record runs at commit 2666939 (run 55, ``signoff run --record``, seven threads each, side by side
+on the clean clone) gave **SIGNOFF OPEN** in both revisions: 28 checks passed, and the mutant score is
+open on its pending row. Nothing else failed.
+
+.. list-table:: Sign-off of release 2.0, run 55
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (limit)
+     - A (``bulldog_a_160``)
+     - B (``bulldog_b_160``)
+   * - setup, 6.25 ns, worst mode and corner (at least 0)
+     - +0.299 ns, ``u_fft.u_delay1`` read
+     - +0.291 ns, ``u_stitch.u_bank3`` read
+   * - hold, fast corner (at least 0)
+     - +0.104 ns
+     - +0.111 ns
+   * - port budgets, electrical, constraints, exceptions
+     - pass
+     - pass
+   * - clock skew figure, port-register skew, mean latency
+     - 0.199, 0.113, 2.092 ns
+     - 0.265, 0.179, 2.264 ns
+   * - clock-pin slew at typical (at most 150 ps)
+     - 96.7 ps
+     - 98.2 ps
+   * - static IR drop, worst rail (3%)
+     - 0.218% (2.61 mV)
+     - 0.185% (2.22 mV)
+   * - DRC (main rules), LVS, antennas
+     - 0, clean, clean
+     - 0, clean, clean
+   * - die area (locked goal)
+     - 3,149,849 um²
+     - 2,931,637 um²
+   * - cells counted by ``size`` (at most 66,000)
+     - 63,819
+     - 63,819
+   * - equivalence, RTL against the routed netlist
+     - pass
+     - pass
+   * - bench: frame latency, frame, readout pass
+     - 31, 512, 1,034 cycles
+     - 31, 512, 1,034 cycles
+   * - mutants, all modules / control (26 of 30 / 14 of 20)
+     - **25 of 30, open** / 15 of 20
+     - **25 of 30, open** / 15 of 20
+   * - power, sustained workload
+     - 108.6 mW
+     - 106.9 mW
+
+.. list-table:: Each SRAM's read path at sign-off, slow corner, worst bit (G2, ns)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - macro
+     - A
+     - B
+   * - ``u_pfb.u_hist_i`` (256x48)
+     - +0.327
+     - +0.373
+   * - ``u_pfb.u_hist_q`` (256x48)
+     - +0.397
+     - +0.349
+   * - ``u_pfb.u_coef`` (256x64)
+     - +0.406
+     - +0.475
+   * - ``u_fft.u_delay0`` (two-port 256x32)
+     - +0.309
+     - +0.330
+   * - ``u_fft.u_delay1`` (two-port 256x32)
+     - +0.299
+     - +0.383
+   * - ``u_reorder.u_mem`` (256x32)
+     - +0.468
+     - +0.352
+   * - ``u_stitch.u_bank0`` (256x64)
+     - +0.433
+     - +0.430
+   * - ``u_stitch.u_bank1`` (256x64)
+     - +0.344
+     - +0.300
+   * - ``u_stitch.u_bank2`` (256x64)
+     - +0.409
+     - +0.437
+   * - ``u_stitch.u_bank3`` (256x64)
+     - +0.465
+     - +0.291
+
+The SRAM reads are the worst paths of both revisions, as the plan expects: without the branches the
+plan left them 0.14 to 0.28 ns before wire. The bank loop's two-cycle paths and the readout paths that
+release 1.4 had near the period are not among the worst; the bench's runs with several bins a point
+at two and three cycles pass, and ``make grade-proof`` and ``make test-grade-proof`` ran in CI on this
+RTL (G1). Here is an excerpt of the record runs' last lines::
+
+   OPEN  mutants      1 of 2 items passed, 1576 s
+   SIGNOFF OPEN bulldog_a_160 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN bulldog_b_160 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+
+Mutants
+-------
+
+The draw comes from each expression's own text, and release 2.0 changed none of the lines that it
+took, so its 30 mutants over all modules are release 1.4's, with the same five survivors: the filter
+history RAM's enable stuck at 1 (16), ``u_fft.u_port1.slot``, ``u_fft.u_line3.line`` and
+``u_fft.u_twiddle2.factor_second`` never reset (17, 18, 26), and chain 2's scan-out gate input
+stuck at 1 (21). ``runs/r09_mutant_proofs.rst`` analysed each: none changes a port in any run of the
+bench, the proofs of the three resets stay undecided after 600 s, and the other two proofs cut out
+the RAM or the tie cell and so watch a pin that the design never shows. Two mutants were set aside by
+rule and three proved equivalent, for 25 of 30 against a bar of 26. The control draw passed. The rows
+``bulldog_a_160:mutants:all`` and ``bulldog_b_160:mutants:all`` give that cause with a reason that
+starts with ``tool:``, as for releases 1.1 to 1.4.
+
+What was not run
+----------------
+
+- ``make signoff`` over all five releases and ten configurations as one command was not run on a
+  clean clone; its steps ran one by one (runs 49, 53 and 55).
+- The release bars (``--release``) were not run; with the mutant rows open they fail.
+- The SRAMs are black boxes in DRC and LVS, and density was not checked.
