@@ -38,7 +38,7 @@ $(SPARE_LAYOUT)/sites.txt: $(SPARE_LAYOUT)/sites.sha
 # LAYOUT
 # A layout that leaves a cell over the radius from every whole group is not kept.
 $(SPARE_LAYOUT)/final.sha: $(SPARE_LAYOUT)/sites.txt FORCE
-	@scripts/stamp $@ flow/spare_cells.tcl $(SPARE_SETTINGS) $(COMMON) $(CORNER_VIEWS) $(SPARE_LAYOUT)/start.sha \
+	@scripts/stamp $@ flow/spare_cells.tcl flow/spare_ties.tcl $(SPARE_SETTINGS) $(COMMON) $(CORNER_VIEWS) $(SPARE_LAYOUT)/start.sha \
 	  $(SPARE_LAYOUT)/sites.txt scripts/check_spare_coverage
 
 $(SPARE_LAYOUT)/final.odb: $(SPARE_LAYOUT)/final.sha

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] settings_spare.tcl]
+source [file join [file dirname [info script]] spare_ties.tcl]
 
 # GROUP PLACES
 set input [open $::env(SPARE_SITES)]
@@ -25,11 +26,6 @@ proc to_dbu {microns} {
   expr {round($microns * $::dbu)}
 }
 
-proc middle_x {inst} {
-  set box [$inst getBBox]
-  expr {([$box xMin] + [$box xMax]) / 2}
-}
-
 set spares_before 0
 set start_places [dict create]
 foreach inst [$block getInsts] {
@@ -40,20 +36,6 @@ foreach inst [$block getInsts] {
 }
 
 # SPARE CELLS
-# A group's inputs are taken from west to east and shared out among its low ties, also from west to
-# east, at most the fanout limit on each. The pins in spare_high_pins go to the high tie, and every
-# other input, the flops' clock, scan enable and scan input among them, is tied low.
-proc tie_net {tie} {
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [odb::dbNet_create [ord::get_db_block] "[$tie getName]_[[$iterm getMTerm] getName]"]
-      $iterm connect $net
-      return $net
-    }
-  }
-  error "[$tie getName] has no output"
-}
-
 set orientations {N R0 S R180 FN MY FS MX}
 set content [concat $spare_cells $spare_low_tie $spare_high_tie]
 set low_type [lindex $spare_low_tie 0]
@@ -105,34 +87,7 @@ foreach number $groups {
     }
   }
 
-  set low_pins {}
-  set high_pins {}
-  foreach iterm $inputs {
-    if {[[$iterm getMTerm] getName] in $spare_high_pins} {
-      lappend high_pins [list [middle_x [$iterm getInst]] $iterm]
-    } else {
-      lappend low_pins [list [middle_x [$iterm getInst]] $iterm]
-    }
-  }
-  foreach {ties pins} [list $low_ties $low_pins $high_ties $high_pins] {
-    set share [expr {([llength $pins] + [llength $ties] - 1) / [llength $ties]}]
-    if {$share > $spare_fanout_limit} {
-      error "group $number ties [llength $pins] pins with [llength $ties] ties, over the fanout limit"
-    }
-    set pins [lsort -integer -index 0 $pins]
-    set ordered {}
-    foreach tie $ties {
-      lappend ordered [list [middle_x $tie] $tie]
-    }
-    foreach entry [lsort -integer -index 0 $ordered] {
-      set net [tie_net [lindex $entry 1]]
-      lappend tie_nets $net
-      foreach pin [lrange $pins 0 [expr {$share - 1}]] {
-        [lindex $pin 1] connect $net
-      }
-      set pins [lrange $pins $share end]
-    }
-  }
+  lappend tie_nets {*}[tie_group $number $low_ties $high_ties $inputs]
 }
 global_connect
 

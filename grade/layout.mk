@@ -26,7 +26,7 @@ $(LAYOUT)/spare_sites.txt: $(LAYOUT)/spare_sites.sha
 
 # A layout that leaves a cell over the radius from every whole group is not kept.
 $(LAYOUT)/spare_place.sha: $(LAYOUT)/spare_sites.txt FORCE
-	@scripts/stamp $@ flow/spare_place.tcl $(GRADE_SPARES) $(COMMON) $(LAYOUT)/detail_place.odb $(LAYOUT)/spare_sites.txt \
+	@scripts/stamp $@ flow/spare_place.tcl flow/spare_ties.tcl $(GRADE_SPARES) $(COMMON) $(LAYOUT)/detail_place.odb $(LAYOUT)/spare_sites.txt \
 	  scripts/check_spare_coverage
 
 $(LAYOUT)/spare_place.odb: $(LAYOUT)/spare_place.sha
