@@ -17,7 +17,9 @@ eight threads. All eight final DEFs were equal byte for byte to those of the rel
 to the shared scripts (the SDC by speed grade, ``die_size`` in the floorplan, the guarded blocks in
 detailed placement and the clock tree) therefore change nothing in the earlier releases. Later
 commits touch only the grade's settings, the project's checks and the branch script that only the
-grade sources.
+grade sources, except commit 21e6b0c, which moved the spare stages' tie logic into one file; on the
+same clone the spare and metal layouts of both revisions were rebuilt from it and again came out
+equal byte for byte, and so did release 2.0's placed layout with its spares.
 
 First pass (run 50)
 -------------------
@@ -311,6 +313,18 @@ RTL (G1). Here is an excerpt of the record runs' last lines::
    SIGNOFF OPEN bulldog_a_160 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF OPEN bulldog_b_160 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
+
+Hand-off views (run 58)
+-----------------------
+
+``make GRADE=160 grade-handoff`` on the layouts of record wrote the GDS, LEF, netlist, SDC, and the
+timing model and SPEF of each corner for both revisions. Its check first failed on the SDC that the
+timer wrote: the bank loop's multicycle paths name their start points as a list of queries, which
+the hand-off check refused as a call inside brackets. The check now reads such a list query by query
+(commit 115ad38, its failing case unchanged), and then passed at all three corners in both
+revisions, with every model arc within 15 ps of the timer. Each LEF's 111 signal pins lie at release
+1.4's places and layers. The SPEFs leave 972 unloaded drivers without parasitics, the 112 unused SRAM
+outputs of release 1.4 and the open outputs of the spare cells.
 
 Mutants
 -------
