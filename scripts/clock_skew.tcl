@@ -123,28 +123,31 @@ puts [format "skew: worst setup skew %.3f ns from %s to %s, uncertainty and CRPR
 puts [format "skew: worst hold skew %.3f ns from %s to %s" $hold_skew $hold_source $hold_target]
 
 # MACRO LEADS
-# How far each macro's clock pin leads the mean late arrival at the flops that capture its outputs
+# With MACRO_LEAD_WINDOW, how far each macro's clock pin leads the mean late arrival at the flops that
+# capture its outputs
 set leads {}
-foreach macro $macros {
-  lassign $macro early late name
-  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
-  set flops {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach load [[$iterm getNet] getITerms] {
-        set pin [get_pins -quiet "[[$load getInst] getName]/CLK"]
-        if {[$load getInst] ne $inst && [llength $pin]} {
-          lappend flops [get_property $pin arrival_max_rise]
+if {[info exists ::env(MACRO_LEAD_WINDOW)]} {
+  foreach macro $macros {
+    lassign $macro early late name
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    set flops {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          set pin [get_pins -quiet "[[$load getInst] getName]/CLK"]
+          if {[$load getInst] ne $inst && [llength $pin]} {
+            lappend flops [get_property $pin arrival_max_rise]
+          }
         }
       }
     }
+    if {![llength $flops]} {
+      fail "no capture flop of $name"
+    }
+    set lead [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops]) - $late}]
+    lappend leads [list $lead $name]
+    puts [format "macro: %s arrival %.3f ns, %.3f ns ahead of its %d capture flops" $name $late $lead [llength $flops]]
   }
-  if {![llength $flops]} {
-    fail "no capture flop of $name"
-  }
-  set lead [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops]) - $late}]
-  lappend leads [list $lead $name]
-  puts [format "macro: %s arrival %.3f ns, %.3f ns ahead of its %d capture flops" $name $late $lead [llength $flops]]
 }
 
 # BUDGETS
