@@ -117,7 +117,8 @@ Two branches miss the window by 0.012 and 0.009 ns. The filter gate's tree is th
 ``u_hist_q``'s net the steps gave 0.306 ns with one cell (0.327 and 0.326 with weaker ones, which are
 faster into a small load) and 0.171 to 0.194 ns with two; no step lands between. The miss stands in
 ``signoff/pending`` as ``clock_budgets_160``. The flops meet their budgets: spread 0.184 ns (A) and
-0.251 ns (B), latest arrival 2.114 and 2.379 ns.
+0.251 ns (B), latest arrival 2.114 and 2.379 ns in functional mode, and 2.222 and 2.463 ns against
+5.0 ns with ``scan_clk`` in shift mode, where the leads are the same.
 
 Layouts of record (run 53)
 --------------------------
