@@ -566,5 +566,5 @@ to 1.4 on a clean clone and found all eight final DEFs equal to those of record.
 the flow's own figures after its final stage, and their overflow the tracks over the adjusted capacity
 at global route, all with free tracks. Run 51 (a first sign-off of A, not recorded), run 52 (scratch
 builds of the macro clock branch) and run 54 (the first record runs, which failed setup on
-``scan_in[0]``) have no row of their own. Runs 56 and 57 are the kit's extra DRC rules on release
-2.0's GDS (r20).
+``scan_in[0]``), runs 56 and 57 (the kit's extra DRC rules on release 2.0's GDS) and run 58 (its
+hand-off views) have no row of their own either.
