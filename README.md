@@ -80,14 +80,16 @@ The RTL, scripts and settings of each release stay frozen. A later change stands
 
 On a clean clone with an empty HOME:
 
-    make signoff                      # releases 1.1 to 1.4 to GDS with their proofs, sign-off on
-                                      # all eight configurations, the project's checks on all layouts
+    make signoff                      # releases 2.0 and 1.1 to 1.4 to GDS with their proofs, sign-off
+                                      # on all ten configurations, the project's checks on all layouts
     make record                       # the same sign-off runs one at a time with --record
     make handoff                      # release 1.1's views of each revision, checked
     make metal-handoff                # the same for release 1.4 (eco-, spare-handoff for 1.2, 1.3)
     make release RELEASE_CONFIGS="bulldog_a_metal bulldog_b_metal"   # release bars, release 1.4
     make GRADE=160 grade-src          # release 2.0's sources, in build/grade/src
-    make GRADE=160 REV=a spare_place  # release 2.0 through placement with its spares (REV=b too)
+    make GRADE=160 REV=a gds          # release 2.0's revision A to GDS (REV=b too)
+    make GRADE=160 grade-project-checks   # the project's checks on both release 2.0 layouts
+    make GRADE=160 grade-handoff      # release 2.0's views, checked, and their pins against release 1.4's
 
 `SIGNOFF_SIDE_BY_SIDE=N` runs N sign-off runs at a time with `SIGNOFF_CORES` threads each, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the same runs. Build results go to `build/`,
@@ -109,7 +111,8 @@ copies on the ECO, spare and metal configurations, and the failing cases of the 
 For release 2.0 it runs the design and bench checks on both 160 MHz configurations, synthesis and
 revision A through scan stitching with the equivalence proof, both revisions placed with their spares
 under the floorplan, scan and utilization targets, the early sign-off of both, the scan shift, the
-reset from unknown, the pin comparisons and the bank loop's proof, each check with its failing case.
+reset from unknown, the pin comparisons and the bank loop's proof, each check with its failing case,
+and the failing case of the spare pin access count.
 Its mutant step can end either way on the same commit, as the status above says.
 
 Other targets:
@@ -128,7 +131,9 @@ Other targets:
   `grade-proof` and `test-grade-proof` (the bank loop's two-cycle paths), `REV=a|b spare_place`,
   `REV=a|b route_estimate` (global-route overflow when placed), `grade-checks` (coverage, utilization,
   floorplan and scan targets, scan shift), `release-pins`, `REV=a|b path-classes PATH_STAGE=spare_place`
-  (the worst placed path into each unit and SRAM read), `REV=a|b picture`.
+  (the worst placed path into each unit and SRAM read), `REV=a|b picture`, `REV=a|b gds`,
+  `grade-project-checks`, `grade-spare-access` (spare pins that the router can reach),
+  `REV=a test-macro-lead`, `grade-handoff`.
 
 ## Repository
 
