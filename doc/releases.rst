@@ -77,6 +77,11 @@ Runs 43 to 48 (placement) are recorded in ``runs/r19_speed_grade_placement.rst``
      - 0, clean, clean
      - 0, clean, clean
      - sign-off
+   * - the kit's extra DRC rules
+     - clean
+     - clean (run 56)
+     - clean (run 57)
+     - sign-off ``drc`` with the extra rules
    * - cells
      - at most 66,000
      - 63,819

@@ -315,6 +315,18 @@ RTL (G1). Here is an excerpt of the record runs' last lines::
    SIGNOFF OPEN bulldog_b_160 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
 
+The kit's extra DRC rules (runs 56 and 57)
+------------------------------------------
+
+The configurations leave the kit's extra rules out, as for release 1.x, so a copy of each with
+``extra_rules = true`` ran ``signoff run --only drc -j 7`` on the record GDS of run 53, side by side on
+the clean clone. Both passed, revision A (run 56) after 7,085 s and B (run 57) after 5,610 s::
+
+   PASS  drc          3 of 3 items passed, 7085 s
+   PASS  drc          3 of 3 items passed, 5610 s
+
+The SRAMs are black boxes in these decks, and density was not checked.
+
 Hand-off views (run 58)
 -----------------------
 

@@ -31,6 +31,7 @@ The table gives the newest release of each grade in both revisions.
 | port budgets (west 2.9, east 3.2, south 3.6 ns) | met | met | met | met | met | sign-off `sdc`, `slack`, runs 40 and 55 |
 | static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.14% (1.66 mV) | 0.22% (2.61 mV) | 0.18% (2.22 mV) | sign-off `ir`, runs 40 and 55 |
 | DRC (the kit's main rules), LVS, antennas | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off `drc`, `lvs`, `antenna`, runs 40 and 55 |
+| the kit's extra DRC rules | clean | clean (run 41) | clean (run 42) | clean (run 56) | clean (run 57) | sign-off `drc` with the extra rules |
 | die area (locked goal) | A 3,150,000, B 2,932,000 um² | 3,149,849 um² | 2,931,637 um² | 3,149,849 um² | 2,931,637 um² | sign-off `goals`, runs 40 and 55 |
 | utilization with the spare cells | 49% (A) and about 55% (B), bands of 49.0 to 52.5% and 54.5 to 58.5% for 2.0 | 49.59% | 54.96% | 50.63% | 56.09% | the project's utilization check, runs 39 and 47 |
 | pins unmoved | west, east, south of B as A, and every pin of 2.0 as 1.4 | unchanged, LEF as release 1.3 | none moved against A, LEF as release 1.3 | 111 of 111 at 1.4's places | 111 of 111 at 1.4's places, none moved against A | `make metal-project-checks` and `metal-handoff` (run 39), `make GRADE=160 grade-project-checks` (run 53) |
