@@ -327,6 +327,7 @@ export FAST_LIB RCX_RULES
 
 # Scripts that a stage sources beside its own
 STAGE_SOURCES_cts := flow/macro_clock.tcl
+STAGE_SOURCES_tree_eco := flow/macro_clock.tcl
 
 define route_rules
 $(LAYOUT)/$(1).sha: $(2) FORCE

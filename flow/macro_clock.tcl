@@ -201,3 +201,161 @@ proc advance_macro_clocks {low high rounds} {
     puts "report: macro clock $pin tried (net, step, lead): [lmap {choice value} $tried { format "%s %.3f" $choice $value }]"
   }
 }
+
+# ROUTED LEADS
+# On routed wires a lead moves from the tree stage's estimate, by up to 0.03 ns in run 53 and by more
+# where the routed tree is evened out, so each branch outside the window is stepped here along chains
+# of cells ordered from the least delay to the most, and timed again on extracted wires. A branch that
+# falls between two neighbouring chains settles on the one nearer the window's middle.
+set macro_clock_chains {{1} {2} {0} {2 2} {1 2} {0 1} {0 2} {1 2 2} {0 2 2} {0 1 2} {0 1 1}}
+
+proc macro_lead {pin flops} {
+  set arrivals [lmap flop $flops { clock_arrival "$flop/CLK" }]
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - [clock_arrival $pin]}
+}
+
+# The cells of a branch from the tree net down to the macro pin
+proc branch_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match macro_clock_* [[$driver getInst] getName]]} {
+    set cells [linsert $cells 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc chain_sizes {cells same} {
+  set sizes {}
+  foreach cell $cells {
+    set masters [expr {[llength $sizes] == 0 && !$same ? $::macro_clock_inverters : $::macro_clock_buffers}]
+    lappend sizes [lsearch -exact $masters [[$cell getMaster] getName]]
+  }
+  return $sizes
+}
+
+proc build_chain {name branch parent same sizes location} {
+  global block
+  foreach cell [branch_cells [lindex [$branch getITerms] 0]] {
+    odb::dbInst_destroy $cell
+  }
+  foreach suffix {_inner _inner2} {
+    set inner [$block findNet $name$suffix]
+    if {$inner ne "NULL"} {
+      odb::dbNet_destroy $inner
+    }
+  }
+  set input $parent
+  for {set position 0} {$position < [llength $sizes]} {incr position} {
+    set inverting [expr {$position == 0 && !$same}]
+    set master [lindex [expr {$inverting ? $::macro_clock_inverters : $::macro_clock_buffers}] [lindex $sizes $position]]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
+      [lindex [list $name ${name}_delay ${name}_delay2] $position]]
+    [$cell findITerm A] connect $input
+    if {$position + 1 < [llength $sizes]} {
+      set output [odb::dbNet_create $block [lindex [list ${name}_inner ${name}_inner2] $position]]
+      $output setSigType CLOCK
+    } else {
+      set output $branch
+    }
+    [$cell findITerm [expr {$inverting ? "Y" : "X"}]] connect $output
+    set input $output
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+  }
+}
+
+proc settle_routed_macro_clocks {low high rounds} {
+  global block signal_layers route_adjustments max_displacement
+  set middle [expr {($low + $high) / 2.0}]
+  set pins {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin "[$macro getName]/[[$iterm getMTerm] getName]"
+      set cells [branch_cells $iterm]
+      if {![llength $cells]} {
+        error "no branch cells drive $pin"
+      }
+      set first [lindex $cells 0]
+      set same [expr {[lsearch -exact $::macro_clock_buffers [[$first getMaster] getName]] >= 0}]
+      set chain [chain_sizes $cells $same]
+      dict set pins $pin [dict create name [$first getName] branch $net parent [[$first findITerm A] getNet] \
+        same $same chain $chain start $chain location [$first getLocation] flops [capture_flops $macro] \
+        tried {} settled 0]
+    }
+  }
+
+  set_routing_layers -signal $signal_layers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set violations -1
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    extract_wires
+    set moves {}
+    dict for {pin state} $pins {
+      dict with state {}
+      set lead [macro_lead $pin $flops]
+      dict set tried $chain $lead
+      dict set pins $pin tried $tried
+      dict set pins $pin lead $lead
+      if {$settled || ($lead >= $low && $lead <= $high) || $round > $rounds} {
+        continue
+      }
+      # Unknown chains, such as a cell that a repair resized, step from the single buffer
+      set position [lsearch -exact $::macro_clock_chains $chain]
+      if {$position < 0} {
+        set position [lsearch -exact $::macro_clock_chains 0]
+      }
+      set direction [expr {$lead > $high ? 1 : -1}]
+      set next [expr {$position + $direction}]
+      while {$next >= 0 && $next < [llength $::macro_clock_chains] && [dict exists $tried [lindex $::macro_clock_chains $next]]
+             && ([dict get $tried [lindex $::macro_clock_chains $next]] > $high) == ($direction > 0)} {
+        incr next $direction
+      }
+      if {$next < 0 || $next >= [llength $::macro_clock_chains] || [dict exists $tried [lindex $::macro_clock_chains $next]]} {
+        # Between two chains, or at the end of the list: the best one timed
+        set best $chain
+        dict for {choice value} $tried {
+          if {abs($value - $middle) < abs([dict get $tried $best] - $middle)} {
+            set best $choice
+          }
+        }
+        dict set pins $pin settled 1
+        if {$best eq $chain} {
+          continue
+        }
+        set next [lsearch -exact $::macro_clock_chains $best]
+      }
+      lappend moves $pin [lindex $::macro_clock_chains $next]
+    }
+    if {![llength $moves]} {
+      break
+    }
+    global_route -start_incremental
+    foreach {pin target} $moves {
+      dict with pins $pin {
+        build_chain $name $branch $parent $same $target $location
+      }
+      dict set pins $pin chain $target
+    }
+    detailed_placement -max_displacement $max_displacement
+    global_route -end_incremental
+    set violations [route_and_count]
+    puts "report: macro clock round $round moved [expr {[llength $moves] / 2}] branches, $violations router violations"
+  }
+  dict for {pin state} $pins {
+    dict with state {}
+    puts [format "report: routed macro clock %s %.3f ns ahead of its %d capture flops with cells {%s}, from {%s}" \
+      $pin $lead [llength $flops] $chain $start]
+    puts "report: routed macro clock $pin tried (cells, lead): [lmap {choice value} $tried { format "{%s} %.3f" $choice $value }]"
+  }
+  return $violations
+}

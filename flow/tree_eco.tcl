@@ -15,6 +15,15 @@ with_lef_cuts {
 set violations [route_and_count]
 puts "report: $violations router violations after the tree ECO"
 
+# MACRO CLOCK LEADS
+if {[info exists macro_clock_routed_window]} {
+  source [file join [file dirname [info script]] macro_clock.tcl]
+  set lead_violations [settle_routed_macro_clocks {*}$macro_clock_routed_window $macro_clock_routed_rounds]
+  if {$lead_violations >= 0} {
+    puts "report: $lead_violations router violations after the macro clock leads"
+  }
+}
+
 save_stage
 extract_wires
 report_slack "tree ECO"
