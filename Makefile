@@ -296,7 +296,7 @@ CI_STEPS := model-check function-check eco-function-check test-check-floorplan t
             test-spare-coverage test-project-checks test-check-views
 GRADE_CI_STEPS := grade-function-check ci-flow grade-floorplan-a grade-floorplan-b early-a early-b grade-scan-shift-a \
                   grade-scan-shift-b reset-x compare-pins release-pins test-release-pins grade-proof test-grade-proof \
-                  test-grade-utilization test-spare-access
+                  test-grade-utilization test-spare-access test-spare-top-up
 
 scan-shift-a scan-shift-b: scan-shift-%:
 	@$(MAKE) --no-print-directory REV=$* scan-shift
@@ -349,7 +349,9 @@ $(eval $(call route_rules,global_route,$(LAYOUT)/cts_repair.odb))
 $(eval $(call route_rules,detail_route,$(LAYOUT)/global_route.odb))
 $(eval $(call route_rules,tree_eco,$(LAYOUT)/detail_route.odb))
 $(eval $(call route_rules,eco,$(LAYOUT)/tree_eco.odb))
-$(eval $(call route_rules,final,$(LAYOUT)/eco.odb))
+# The grade puts a stage of its own between these two.
+FINAL_INPUT ?= $(LAYOUT)/eco.odb
+$(eval $(call route_rules,final,$(FINAL_INPUT)))
 
 # GDS
 # The drawn cells and SRAMs of the kit take the place of their abstracts in the final DEF.

@@ -43,10 +43,12 @@ foreach row [$block getRows] {
   }
 }
 set fill_removed 0
+set fill_before 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_cells} {
     continue
   }
+  incr fill_before
   set box [$inst getBBox]
   if {![dict exists $windows_at [$box yMin]]} {
     continue
@@ -143,6 +145,12 @@ foreach number [lsort -integer [dict keys $windows]] {
 
 puts [format "report: %d cells added in %d groups, %.1f um2" [llength $added] [dict size $windows] $added_area]
 
+# TIE NET LAYERS
+# Where the settings keep the tie nets off the upper layers, the added groups keep to them too.
+if {[info exists spare_tie_layers]} {
+  set_net_routing -layers $spare_tie_layers [get_nets $tie_nets]
+}
+
 # PLACEMENT
 # The groups go where the place script found free sites, and the legalizer only checks them, with
 # every cell of the release locked.
@@ -184,7 +192,10 @@ puts "report: [expr {[llength $tie_nets] + [llength $neighbours]}] nets rerouted
   [llength $neighbours] neighbours that the router moved: [lrange $neighbours 0 9]"
 
 # FILL
-filler_placement $fill_cells
+# A layout that had no fill, because a later stage fills it, is left without.
+if {$fill_before > 0} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 

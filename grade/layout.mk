@@ -4,8 +4,9 @@ GRADE_SPARES  := flow/settings_spare.tcl
 GRADE_STAGE   ?= spare_place
 GRADE_CHECKS   = $(BUILD)/checks
 
-.PHONY: spare_place route_estimate grade-spare-coverage grade-utilization grade-floorplan grade-scan-shift \
-        grade-floorplan-a grade-floorplan-b grade-scan-shift-a grade-scan-shift-b grade-checks test-grade-utilization
+.PHONY: spare_place spare_top_up route_estimate grade-spare-coverage grade-utilization grade-floorplan grade-scan-shift \
+        grade-floorplan-a grade-floorplan-b grade-scan-shift-a grade-scan-shift-b grade-checks test-grade-utilization \
+        test-spare-top-up
 
 ifdef GRADE_SUFFIX
 # SPARE GROUPS
@@ -56,16 +57,61 @@ $(LAYOUT)/route_estimate.log: $(LAYOUT)/route_estimate.sha
 route_estimate: $(LAYOUT)/route_estimate.log
 	@grep -h "^report:" $<
 
+# SPARE TOP-UP
+# The tree's repair buffers the ports after the groups are placed, and such a buffer can lie beyond
+# every group. Groups for the cells that the placed groups leave out go into the routed layout, as
+# release 1.3's groups did, and the final stage reads that layout. Where every cell is reached, the
+# eco stage's layout passes through as it is.
+FINAL_INPUT := $(LAYOUT)/spare_top_up.odb
+
+$(LAYOUT)/spare_top_up_sites.sha: $(LAYOUT)/eco.odb FORCE
+	@scripts/stamp $@ scripts/spare_sites scripts/check_floorplan $(GRADE_SPARES) $(COMMON) $(LAYOUT)/eco.def
+
+$(LAYOUT)/spare_top_up_sites.txt: $(LAYOUT)/spare_top_up_sites.sha
+	@echo "spare top-up groups, revision $(REV)"
+	@$(PINNED) $(PYTHON) scripts/spare_sites --top-up --def $(LAYOUT)/eco.def --lef $(GRADE_LEFS) \
+	  --settings $(SETTINGS) $(GRADE_SPARES) --out $@.new > $(LAYOUT)/spare_top_up_sites.log 2>&1 \
+	  || { cat $(LAYOUT)/spare_top_up_sites.log; exit 1; }
+	@mv $@.new $@
+	@grep -E "^(existing groups|groups|largest|note)" $(LAYOUT)/spare_top_up_sites.log
+
+# A layout that leaves a cell over the radius from every whole group is not kept.
+$(LAYOUT)/spare_top_up.sha: $(LAYOUT)/spare_top_up_sites.txt FORCE
+	@scripts/stamp $@ flow/spare_cells.tcl flow/spare_ties.tcl $(GRADE_SPARES) $(COMMON) $(CORNER_VIEWS) \
+	  $(LAYOUT)/eco.odb $(LAYOUT)/spare_top_up_sites.txt scripts/check_spare_coverage
+
+$(LAYOUT)/spare_top_up.odb: $(LAYOUT)/spare_top_up.sha
+	@echo "spare_top_up, revision $(REV)"
+	@rm -f $@
+	@if grep -q "^group " $(LAYOUT)/spare_top_up_sites.txt; then \
+	  start=$$(date +%s); STAGE_IN=$(LAYOUT)/eco.odb STAGE_OUT=$(LAYOUT)/spare_top_up \
+	    SPARE_SITES=$(LAYOUT)/spare_top_up_sites.txt SPARE_LEAVES=$(LAYOUT)/spare_top_up.leaves.txt \
+	    $(RUN_PNR) flow/spare_cells.tcl > $(LAYOUT)/spare_top_up.log 2>&1 \
+	    || { tail -40 $(LAYOUT)/spare_top_up.log; rm -f $@; exit 1; }; \
+	  echo "report: spare_top_up took $$(($$(date +%s) - start)) s"; \
+	  grep -h "^report:" $(LAYOUT)/spare_top_up.log; \
+	else \
+	  for view in def v spef slow.spef fast.spef; do cp $(LAYOUT)/eco.$$view $(LAYOUT)/spare_top_up.$$view || exit 1; done; \
+	  cp $(LAYOUT)/eco.odb $@.new && mv $@.new $@; \
+	  echo "report: no group to add, the eco stage's layout is passed through" | tee $(LAYOUT)/spare_top_up.log; \
+	fi
+	@$(PYTHON) scripts/check_spare_coverage --def $(LAYOUT)/spare_top_up.def --lef $(GRADE_LEFS) \
+	  --settings $(SETTINGS) $(GRADE_SPARES) > $(LAYOUT)/spare_top_up_coverage.log 2>&1; status=$$?; \
+	  cat $(LAYOUT)/spare_top_up_coverage.log; \
+	  if [ $$status -ne 0 ]; then mv $@ $(LAYOUT)/spare_top_up.failed.odb; exit 1; fi
+
+spare_top_up: $(LAYOUT)/spare_top_up.odb
+
 # CHECKS
 # The project's checks on a layout of the grade, which know the spares by their name prefix.
 grade-spare-coverage: $(LAYOUT)/$(GRADE_STAGE).odb
 	@$(PYTHON) scripts/check_spare_coverage --def $(LAYOUT)/$(GRADE_STAGE).def --lef $(GRADE_LEFS) \
 	  --settings $(SETTINGS) $(GRADE_SPARES)
 
-grade-utilization: $(LAYOUT)/spare_place.odb
+grade-utilization: $(LAYOUT)/$(GRADE_STAGE).odb
 	@echo "utilization, revision $(REV)"
 	@$(PYTHON) scripts/check_utilization --def $(UNREPAIRED) --settings $(SETTINGS) --lef $(GRADE_LEFS) \
-	  --spares $(LAYOUT)/spare_place.def $(SPARES_CHECKED)
+	  --spares $(LAYOUT)/$(GRADE_STAGE).def $(SPARES_CHECKED)
 
 grade-floorplan: $(LAYOUT)/$(GRADE_STAGE).odb
 	@$(if $(filter b,$(REV)),$(MAKE) --no-print-directory REV=a detail_place)
@@ -96,6 +142,17 @@ grade-checks:
 endif
 
 # BAD INPUTS
+# The coverage case with two short rows added leaves a cell beyond its one whole group and has no
+# window place for a group, so a top-up of it must fail.
+test-spare-top-up:
+	@mkdir -p $(CHECKS_OUT)/cases
+	@sed 's/^COMPONENTS/ROW row_0 CoreSite 0 3780 N DO 100 BY 1 STEP 480 0 ;\nROW row_1 CoreSite 0 7560 FS DO 100 BY 1 STEP 480 0 ;\n&/' \
+	  $(CASES)/spare_coverage/layout.def > $(CHECKS_OUT)/cases/spare_top_up.def
+	$(call expect_failure,spare_top_up,$(PYTHON) scripts/spare_sites --top-up --def $(CHECKS_OUT)/cases/spare_top_up.def \
+	  --lef $(GRADE_LEFS) --settings flow/settings_a_160.tcl $(GRADE_SPARES) --out $(CHECKS_OUT)/cases/spare_top_up.txt,\
+	  'note: group 2 is not whole: no tiehi_1' 'existing groups: 1 whole of 2' 'numbered up to 2' \
+	  'FAIL spare sites: no free window left for cell far_cell')
+
 # A layout whose cells fit the grade's band only without its spare cells, which come from a second
 # layout, must fail it.
 test-grade-utilization:
