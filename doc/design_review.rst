@@ -244,7 +244,7 @@ that covers it.
        paths, each with a proof, and the SDC names those paths alone.
      - the placed ``bank_update`` at 6.25 ns before and after, runs 43 and 44
        (``runs/r19_speed_grade_placement.rst``); the routed sign-off, where no bank loop path is among
-       the worst, run 55;
+       the worst, runs 55 and 61;
        ``make grade-proof`` and its failing case on a changed enable, ``make test-grade-proof``; the
        bench on release 2.0 (``spacing3``, ``random_mix``, ``workload``: several bins a point at
        spacings of two and three cycles)
@@ -259,9 +259,11 @@ that covers it.
        and ``MEN`` come from registers beside the macro. The flops' budgets are unchanged, and the
        macros' arrivals are recorded beside them.
      - every macro read path placed at 6.25 ns in both revisions, run 47 (r19); each macro's read
-       path at sign-off (+0.291 to +0.475 ns) and its clock arrival and lead after routing (0.205 to
-       0.312 ns; two of 24 outside the window by 0.012 and 0.009 ns), runs 53 and 55
-       (``runs/r20_speed_grade_signoff.rst``), from ``make GRADE=160 grade-project-checks``
+       path at sign-off (A +0.299 to +0.468 ns, B +0.289 to +0.475 ns) and its clock arrival and
+       lead after routing (A 0.208 to 0.280 ns, B 0.219 to 0.253 ns, all 24 within the window once
+       the routed tree stage sets the branches again), runs 60 and 61, from ``make GRADE=160
+       grade-project-checks``; run 53 had two leads outside by 0.012 and 0.009 ns
+       (``runs/r20_speed_grade_signoff.rst``)
    * - G3
      - The outline is fixed and the grade adds cells. About 0.05 mm² takes A from 48.85% to about
        51.2% and B from 54.14% to about 56.8%, more with the spares, outside the utilization bands
@@ -283,7 +285,9 @@ that covers it.
      - the spare stage ahead of the clock tree in release 2.0's flow on both revisions (``make
        GRADE=160 spare_place``, then ``cts``), with the spares' count unchanged after repair and the
        200 um coverage measured, run 47; 108 and 106 spare flops held once the trees stood, and the
-       same 1,188 and 1,166 spares in the routed layouts, run 53
+       same 1,188 and 1,166 spares in the routed layouts, run 53; the tree's repair buffers the ports
+       after the spare stage, and in A three groups added to the routed layout reach the five port
+       buffers that lay beyond every group, run 60
    * - G5
      - The first draft of the locked limits set the cell ceiling at 134,000, twice a new estimate,
        where release 1.4's is 66,000, twice the requirements' estimate. That relaxes the bar.
@@ -291,7 +295,7 @@ that covers it.
      - The locked ceiling stays 66,000. The plan's estimate is about 65,000 at synthesis, spares
        excluded, since they are added in the layout.
      - 63,829 cells at synthesis, run 47; sign-off ``size`` on ``bulldog_a_160`` and
-       ``bulldog_b_160``, 63,819 counted, run 55
+       ``bulldog_b_160``, 63,819 counted, runs 55 and 61
 
 The same review found sound the frame latency and readout pass held in cycles, the port budgets held
 in ns, the timing of the clock-gate enables, the OCV cost of clock insertion, revision B's pin

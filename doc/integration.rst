@@ -205,36 +205,36 @@ ahead of the neighbours' registers.
    * - slow
      - A
      - 1.99
-     - 1.45
+     - 1.52
      - 1.87
    * - typical
      - A
      - 1.26
-     - 0.99
+     - 1.00
      - 1.26
    * - fast
      - A
      - 0.85
-     - 0.69
-     - 0.92
+     - 0.70
+     - 0.91
    * - slow
      - B
      - 2.19
-     - 1.58
+     - 1.72
      - 2.12
    * - typical
      - B
      - 1.38
-     - 1.05
+     - 1.14
      - 1.40
    * - fast
      - B
      - 0.92
-     - 0.72
+     - 0.79
      - 0.97
 
-The mean arrivals come from the record sign-off of release 2.0 (run 55), the model figures from its
-hand-off views. Release 2.0's SRAMs are clocked 0.2 to 0.3 ns ahead of their registers inside the
+The mean arrivals come from the record sign-off of release 2.0 (run 61), the model figures from its
+hand-off views (run 60). Release 2.0's SRAMs are clocked 0.2 to 0.3 ns ahead of their registers inside the
 block, which changes nothing at the ports. The reset and scan pins, their minimum lengths and the
 scan clock are as in release 1.4, and the power grid is the same; the block draws about 108 mW (A)
 and 107 mW (B) in the sustained workload, against 94 and 92 mW at 140 MHz.

@@ -723,6 +723,10 @@ gate such as the wrapper's read-enable inverter. The advance also helps the macr
 hold times and takes the same time from the capture flops' hold, which the macros' clock to output
 of at least 1.85 ns at the fast corner covers with over 1 ns to spare.
 
+The tree stage sets each branch on placement estimates, and routing moves a lead by up to a few
+tens of ps, so the routed tree stage times the leads again on extracted wires and changes the chain of
+buffers of any branch outside the window.
+
 The flops keep their budgets of 0.30 ns spread and 2.5 ns latest arrival. The macros' arrivals are
 recorded beside them, and the 0.35 ns spread with the SRAMs in the clock tree's budgets does not
 apply to release 2.0. In the released revision A the macros' clock pins arrived 2.199 to 2.276 ns
@@ -884,8 +888,11 @@ Release 2.0 carries release 1.3's spare groups, with the same cells, ties and 20
 but they are placed with the other cells, before clock tree synthesis and routing. Clock pins are
 tied low and the spare flops stay outside the chains, as before. A ``dont_touch`` flop stops the
 tree builder, so the spare flops take ``dont_touch`` only after the tree is built and before its
-repair. Every spare pin then stays reachable by the router, which release 1.3's groups, added after
-routing, did not give.
+repair. The tree's repair then buffers the ports, and a port buffer at the die's edge can lie beyond
+every group, so such cells get groups of their own in the routed layout before the final stage, as
+release 1.3's groups were added. Placing the groups with the other cells was meant to keep every spare
+pin reachable by the router, but signal wires on Metal2 still cross some of them; the run records
+count the pins that a via on the pin reaches.
 
 Building release 2.0
 ~~~~~~~~~~~~~~~~~~~~

@@ -37,13 +37,17 @@ spare groups of release 1.3 are placed with the cells, before the clock tree.
 
 ``make GRADE=160 grade-src`` writes the sources whole to ``build/grade/src``, and
 ``make GRADE=160 REV=a gds`` (and ``REV=b``) takes them to GDS in ``build/grade/flow``. The RTL is
-frozen at commit 945588b. The layouts of record were built at commit 9ea5301 on a clean clone (run 53)
-and signed off at commit 2666939 (run 55), which changed only the functional SDC of the scan pins.
-Each SRAM's clock pin takes a branch of the tree of its own, 0.2 to 0.3 ns ahead of its capture flops.
-Runs 43 to 48 (placement) are recorded in ``runs/r19_speed_grade_placement.rst`` and runs 49 to 57
-(clock tree, routing, sign-off) in ``runs/r20_speed_grade_signoff.rst``.
+frozen at commit 945588b. Each SRAM's clock pin takes a branch of the tree of its own, 0.2 to 0.3 ns
+ahead of its capture flops, set at the tree stage and set again on the routed tree where a lead lies
+outside the window. Cells that the tree's repair leaves beyond every spare group get groups of their
+own in the routed layout. The layouts of record were built and signed off at commit 4c8dde3 by one
+``make signoff`` on a clean clone (run 61), equal to those of run 60, whose project checks and
+hand-off views they share. The first layouts (runs 53 and 55, commits 9ea5301 and 2666939) missed two
+SRAM leads and the spare coverage of A. Runs 43 to 48 (placement) are recorded in
+``runs/r19_speed_grade_placement.rst`` and runs 49 to 63 (clock tree, routing, sign-off) in
+``runs/r20_speed_grade_signoff.rst``.
 
-.. list-table:: Routed and signed off, runs 53 and 55
+.. list-table:: Routed and signed off, runs 60 to 63
    :header-rows: 1
    :widths: 30 20 16 16 18
 
@@ -56,11 +60,11 @@ Runs 43 to 48 (placement) are recorded in ``runs/r19_speed_grade_placement.rst``
      - SIGNOFF PASS
      - OPEN, mutants alone
      - OPEN, mutants alone
-     - sign-off, run 55
+     - sign-off, run 61
    * - setup, 6.25 ns, worst mode and corner
      - at least 0
      - +0.299 ns
-     - +0.291 ns
+     - +0.289 ns
      - sign-off ``slack``
    * - hold, fast corner
      - at least 0
@@ -79,8 +83,8 @@ Runs 43 to 48 (placement) are recorded in ``runs/r19_speed_grade_placement.rst``
      - sign-off
    * - the kit's extra DRC rules
      - clean
-     - clean (run 56)
-     - clean (run 57)
+     - clean (run 62)
+     - clean (run 63)
      - sign-off ``drc`` with the extra rules
    * - cells
      - at most 66,000
@@ -104,17 +108,17 @@ Runs 43 to 48 (placement) are recorded in ``runs/r19_speed_grade_placement.rst``
      - ``make GRADE=160 grade-project-checks``
    * - SRAMs' lead over their capture flops
      - 0.2 to 0.3 ns (plan)
-     - 0.205 to **0.312** ns
-     - 0.207 to **0.309** ns
+     - 0.208 to 0.280 ns
+     - 0.219 to 0.253 ns
      - the same
    * - every cell near a whole spare group
      - at most 200 um
-     - **5 cells over, 253.8 um**
-     - within 200 um
+     - within 197.1 um
+     - within 199.4 um
      - the same
    * - spare pins that a Via1 on the pin can reach
      - all (plan)
-     - **2,937 of 3,186**
+     - **3,095 of 3,363**
      - **2,894 of 3,127**
      - ``make GRADE=160 grade-spare-access``
    * - pins against release 1.4 and B against A

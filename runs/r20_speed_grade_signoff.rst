@@ -1,4 +1,4 @@
-Release 2.0: clock tree, routing and sign-off at 160 MHz (runs 49 to 57)
+Release 2.0: clock tree, routing and sign-off at 160 MHz (runs 49 to 63)
 ========================================================================
 
 Release 2.0's RTL is frozen at commit 945588b, the last of its three patches; every run here builds
@@ -113,10 +113,10 @@ routed (run 52, scratch build), so the cells stay at the pin. The leads after ro
      - 2.062
      - 0.232
 
-Two branches miss the window by 0.012 and 0.009 ns. The filter gate's tree is three nets deep, and on
-``u_hist_q``'s net the steps gave 0.306 ns with one cell (0.327 and 0.326 with weaker ones, which are
-faster into a small load) and 0.171 to 0.194 ns with two; no step lands between. The miss stands in
-``signoff/pending`` as ``clock_budgets_160``. The flops meet their budgets: spread 0.184 ns (A) and
+In run 53 two branches missed the window by 0.012 and 0.009 ns. The filter gate's tree is three nets
+deep, and on ``u_hist_q``'s net the steps gave 0.306 ns with one cell (0.327 and 0.326 with weaker
+ones, which are faster into a small load) and 0.171 to 0.194 ns with two; no step lands between. The
+miss stood in ``signoff/pending`` as ``clock_budgets_160`` until the routed step of run 60 (below). The flops meet their budgets: spread 0.184 ns (A) and
 0.251 ns (B), latest arrival 2.114 and 2.379 ns in functional mode, and 2.222 and 2.463 ns against
 5.0 ns with ``scan_clk`` in shift mode, where the leads are the same.
 
@@ -167,7 +167,7 @@ The project's checks (``make GRADE=160 grade-project-checks``) on these layouts:
   TopMetal2 spacing, spare coverage of B;
 - fail: the two macro leads above; spare coverage of A, where 5 of 76,560 cells lie over 200 um from
   every whole group (the worst, ``output14008``, at 253.8 um), port buffers that the tree's repair adds
-  after the spare stage; and the spare pin access (below).
+  after the spare stage; and the spare pin access (below). Run 60 meets the first two.
 
 The spare groups went into the placed layout before the tree (G4): the tree stage held 108 spare
 flops in A and 106 in B once the trees stood, and the final layouts hold the same 1,188 and 1,166
@@ -187,10 +187,13 @@ obstructions. It leaves out the route beyond that via.
    * - layout
      - reachable
      - unreachable
-   * - release 2.0, A
+   * - release 2.0, A, run 53
      - 2,937 of 3,186
      - 249 in 52 of 54 groups
-   * - release 2.0, B
+   * - release 2.0, A, run 60 (three groups added)
+     - 3,095 of 3,363
+     - 268 in 55 of 57 groups
+   * - release 2.0, B, runs 53 and 60
      - 2,894 of 3,127
      - 233 in 53 of 53 groups
    * - release 1.3, A
@@ -311,8 +314,8 @@ at two and three cycles pass, and ``make grade-proof`` and ``make test-grade-pro
 RTL (G1). Here is an excerpt of the record runs' last lines::
 
    OPEN  mutants      1 of 2 items passed, 1576 s
-   SIGNOFF OPEN bulldog_a_160 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
-   SIGNOFF OPEN bulldog_b_160 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN bulldog_a_160 (not signed off): 28 passed; open: mutants rebuilt, levels, faults, record
+   SIGNOFF OPEN bulldog_b_160 (not signed off): 28 passed; open: mutants rebuilt, levels, faults, record
 
 
 The kit's extra DRC rules (runs 56 and 57)
@@ -327,8 +330,8 @@ the clean clone. Both passed, revision A (run 56) after 7,085 s and B (run 57) a
 
 The SRAMs are black boxes in these decks, and density was not checked.
 
-Hand-off views (run 58)
------------------------
+Hand-off views (runs 58 and 60)
+-------------------------------
 
 ``make GRADE=160 grade-handoff`` on the layouts of record wrote the GDS, LEF, netlist, SDC, and the
 timing model and SPEF of each corner for both revisions. Its check first failed on the SDC that the
@@ -338,6 +341,12 @@ the hand-off check refused as a call inside brackets. The check now reads such a
 revisions, with every model arc within 15 ps of the timer. Each LEF's 111 signal pins lie at release
 1.4's places and layers. The SPEFs leave 972 unloaded drivers without parasitics, the 112 unused SRAM
 outputs of release 1.4 and the open outputs of the spare cells.
+
+On run 60's layouts the same target passed again at all three corners in both revisions, with every
+model arc within 3.5 ps of the timer and slow-corner slack of +0.298 ns (A) and +0.296 ns (B) in the
+check's own timing. Each LEF's 111 signal pins again lie at release 1.4's places and layers. A's SPEF
+leaves 1,036 unloaded drivers without parasitics, 64 more than before, the open outputs of the three
+added groups.
 
 Mutants
 -------
@@ -353,10 +362,310 @@ rule and three proved equivalent, for 25 of 30 against a bar of 26. The control 
 ``bulldog_a_160:mutants:all`` and ``bulldog_b_160:mutants:all`` give that cause with a reason that
 starts with ``tool:``, as for releases 1.1 to 1.4.
 
+Two tries ahead of the tree (run 59)
+------------------------------------
+
+Two changes ahead of the clock tree were tried first, in scratch builds of revision A (and of B for
+both together), each from the placed layout of run 53:
+
+- the ports buffered at detailed placement rather than in the tree's repair, so that the spare stage
+  sees the port buffers;
+- a finer search in the tree stage, with chains of up to three buffers and every step tried on the
+  net reached and its neighbours, aiming at 0.205 to 0.265 ns.
+
+Each of them gave a worse routed tree. The routed skew that the tree ECO reports before it starts
+rose from 402 ps (run 53, A) to 636 ps with the port buffers, 701 ps with the finer search, and 550
+ps (A) and 648 ps (B) with both, and the ECO then changed several hundred clock cells instead of 68.
+After it:
+
+.. list-table:: Routed clock figures of the tries, functional mode, slow corner (budgets 0.30 ns spread, 2.5 ns latest)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - build
+     - flops' spread
+     - latest arrival
+     - SRAM leads
+   * - run 53, A
+     - 0.184 ns
+     - 2.114 ns
+     - 0.205 to 0.312 ns
+   * - port buffers at placement, A
+     - **0.306 ns**
+     - **2.594 ns**
+     - 0.098 to 0.501 ns
+   * - finer tree-stage search, A
+     - **0.336 ns**
+     - **2.554 ns**
+     - 0.214 to 0.314 ns
+   * - both, A
+     - 0.299 ns
+     - **2.629 ns**
+     - 0.133 to 0.327 ns
+   * - both, B
+     - **0.376 ns**
+     - **2.904 ns**
+     - 0.225 to 0.333 ns
+
+The finer search alone leaves the tree as run 53 built it and changes only the macro branches, yet
+before the tree ECO its flops spread 0.526 ns. The late registers, such as ``u_pfb.out_tag``, hang
+below ``clknet_3_4_0__000804_`` of the filter gate's tree, whose routed load grew from 0.130 pF to
+0.275 pF, so that the next buffer's delay grew from 0.179 to 0.353 ns. The router found other ways
+through the congested middle once a few cells had moved, and the routed tree of a placement is only
+known after routing. So neither change was taken, and both fixes below work on the routed layout,
+which they leave as it is elsewhere.
+
+Leads set on the routed tree (run 60)
+-------------------------------------
+
+The routed tree stage (``flow/tree_eco.tcl``) now ends with ``settle_routed_macro_clocks``
+(``flow/macro_clock.tcl``). It times each macro's lead on extracted wires and moves a branch outside
+0.215 to 0.285 ns along a list of chains of one to three buffers, ordered from the least delay to the
+most, replacing the chain at the pin and routing the change incrementally. A branch that falls
+between two neighbouring chains settles on the one nearer 0.25 ns. The layout up to that point is run
+53's: the tree, the tree ECO and the flow's timing before the step are the same, figure for figure.
+
+The flow's extraction scales the capacitance by 1.12 at the slow corner, as sign-off's corners do,
+while the project's clock check extracts unscaled, so the check reads each lead 0.009 to 0.016 ns
+lower than the stage. Revision A moved four branches in three rounds, B four in two. No round left a
+router violation, and the flow's slack after the tree stage is run 53's (A +0.306 ns, B +0.199 ns).
+
+.. list-table:: Each SRAM's branch and lead after routing, run 60, functional mode, slow corner (ns); cells as sizes of buffers, 0 for 4, 1 for 2, 2 for 1
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - macro clock pin
+     - A cells
+     - A stage
+     - A check
+     - B cells
+     - B stage
+     - B check
+   * - ``u_fft.u_delay0`` A
+     - 1 2 (was 0 1)
+     - 0.237
+     - 0.230
+     - 0
+     - 0.234
+     - 0.225
+   * - ``u_fft.u_delay0`` B
+     - 0 1
+     - 0.217
+     - 0.209
+     - 0
+     - 0.233
+     - 0.225
+   * - ``u_fft.u_delay1`` A, B
+     - 0 1
+     - 0.218
+     - 0.208
+     - 1 2 2 (was 0 1)
+     - 0.243
+     - 0.227
+   * - ``u_pfb.u_coef``
+     - 1 2 (was 0 1)
+     - 0.222
+     - 0.215
+     - 0
+     - 0.259
+     - 0.246
+   * - ``u_pfb.u_hist_i``
+     - 0 1
+     - 0.255
+     - 0.242
+     - 0
+     - 0.268
+     - 0.253
+   * - ``u_pfb.u_hist_q``
+     - 2 2 (was 0)
+     - 0.252
+     - 0.243
+     - 0
+     - 0.257
+     - 0.245
+   * - ``u_reorder.u_mem``
+     - 0
+     - 0.258
+     - 0.248
+     - 1 2 (was 0 1)
+     - 0.232
+     - 0.227
+   * - ``u_stitch.u_bank0``
+     - 0
+     - 0.281
+     - 0.268
+     - 1 2 2 (was 0 2)
+     - 0.238
+     - 0.226
+   * - ``u_stitch.u_bank1``
+     - 0
+     - 0.246
+     - 0.236
+     - 0 1
+     - 0.229
+     - 0.219
+   * - ``u_stitch.u_bank2``
+     - 0
+     - 0.267
+     - 0.254
+     - 0 1
+     - 0.235
+     - 0.226
+   * - ``u_stitch.u_bank3``
+     - 0 2 (was 0 1)
+     - 0.293
+     - 0.280
+     - 0 1
+     - 0.240
+     - 0.232
+
+A's ``u_stitch.u_bank3`` shows that the order of the list is only roughly that of delay: its chains
+gave 0.303 ns (two cells of sizes 4 and 2), 0.293 ns (4 and 1) and 0.180 ns (2, 1 and 1), and it
+settled on 0.293 ns, outside the stage's window but 0.280 ns in the check. Every lead lies within
+the plan's 0.2 to 0.3 ns in the check, A 0.208 to 0.280 ns and B 0.219 to 0.253 ns, and the flops are
+as in run 53: spread 0.184 and 0.251 ns, latest arrival 2.114 and 2.379 ns.
+
+Spare groups after routing (run 60)
+-----------------------------------
+
+A stage between the ECO and the final stage, ``spare_top_up`` (``grade/layout.mk``), looks for cells
+that no whole group reaches within 200 um. ``scripts/spare_sites --top-up`` keeps the layout's groups,
+covers only those cells, with the placed stage's 4 um margin for the new groups, and numbers the new
+groups after the highest one. Release 1.3's routed-layout stage (``flow/spare_cells.tcl``) places them
+in free sites with every other cell locked, routes only their tie nets below Metal5, and holds the
+cells and nets. Where no cell is left over, the eco stage's layout passes through unchanged.
+``make GRADE=160 test-spare-top-up`` shows the top-up failing on a layout with no free window.
+
+In revision A the five port buffers lay over 200 um, and up to 253.8 um, from every group. Three groups (55 to 57,
+66 cells, 887 um²) now reach them, and the largest distance to a whole group is 197.1 um. The router
+moved 13 neighbouring nets besides the 18 tie nets, with no violation, and the slack stayed +0.306 ns.
+B's cells all lay within 200 um (largest 199.4 um), so B passed through. Utilization with the spares is
+50.67% (A) and 56.09% (B).
+
+Sign-off of every release as one command (run 61)
+-------------------------------------------------
+
+A clean clone at commit 4c8dde3, with an empty HOME and the locked limits beside it, ran ``make signoff
+SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` as one command. It built release 2.0's
+two layouts, releases 1.1 to 1.4 with their proofs and failing cases, signed off all ten
+configurations one after the other with ``--record``, and ran the project's checks on every layout.
+The run had not ended at this commit; its wall time and the verdicts of the configurations not
+named below follow when it ends.
+
+Release 2.0's layouts came out equal, DEF for DEF, to those of run 60, and all eight final DEFs of
+releases 1.1 to 1.4 equal to those of record (release 1.4's, from run 40). Both release 2.0 revisions
+gave **SIGNOFF OPEN**: 28 checks passed, and the mutant score is open on its pending row, with the same
+five survivors (16, 17, 18, 21 and 26) as run 55. Nothing else failed.
+
+.. list-table:: Sign-off of release 2.0, run 61
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (limit)
+     - A (``bulldog_a_160``)
+     - B (``bulldog_b_160``)
+   * - setup, 6.25 ns, worst mode and corner (at least 0)
+     - +0.299 ns, ``u_fft.u_delay1`` read
+     - +0.289 ns, ``u_stitch.u_bank3`` read
+   * - hold, fast corner (at least 0)
+     - +0.104 ns
+     - +0.111 ns
+   * - port budgets, electrical, constraints, exceptions
+     - pass
+     - pass
+   * - clock skew figure, port-register skew, mean latency
+     - 0.199, 0.113, 2.092 ns
+     - 0.265, 0.180, 2.264 ns
+   * - clock-pin slew at typical (at most 150 ps)
+     - 96.7 ps
+     - 98.2 ps
+   * - static IR drop, worst rail (3%)
+     - 0.218% (2.61 mV)
+     - 0.185% (2.22 mV)
+   * - DRC (main rules), LVS, antennas
+     - 0, clean, clean
+     - 0, clean, clean
+   * - cells counted by ``size`` (at most 66,000)
+     - 63,819
+     - 63,819
+   * - equivalence, RTL against the routed netlist
+     - pass
+     - pass
+   * - bench: frame latency, frame, readout pass
+     - 31, 512, 1,034 cycles
+     - 31, 512, 1,034 cycles
+   * - mutants, all modules / control (26 of 30 / 14 of 20)
+     - **25 of 30, open** / 15 of 20
+     - **25 of 30, open** / 15 of 20
+   * - power, sustained workload
+     - 108.6 mW
+     - 106.9 mW
+
+.. list-table:: Each SRAM's read path at sign-off, run 61, functional mode, slow corner, worst bit (G2, ns)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - macro
+     - A
+     - B
+   * - ``u_pfb.u_hist_i`` (256x48)
+     - +0.327
+     - +0.373
+   * - ``u_pfb.u_hist_q`` (256x48)
+     - +0.320
+     - +0.349
+   * - ``u_pfb.u_coef`` (256x64)
+     - +0.404
+     - +0.475
+   * - ``u_fft.u_delay0`` (two-port 256x32)
+     - +0.324
+     - +0.330
+   * - ``u_fft.u_delay1`` (two-port 256x32)
+     - +0.299
+     - +0.316
+   * - ``u_reorder.u_mem`` (256x32)
+     - +0.468
+     - +0.360
+   * - ``u_stitch.u_bank0`` (256x64)
+     - +0.433
+     - +0.342
+   * - ``u_stitch.u_bank1`` (256x64)
+     - +0.344
+     - +0.300
+   * - ``u_stitch.u_bank2`` (256x64)
+     - +0.409
+     - +0.437
+   * - ``u_stitch.u_bank3`` (256x64)
+     - +0.443
+     - +0.289
+
+A read gains or loses what its macro's lead changed against run 55: ``u_hist_q`` of A lost 0.077 ns
+with 0.069 ns less lead, ``u_bank0`` of B lost 0.088 ns with 0.083 ns less. The worst paths of A are
+all SRAM reads; B's next after the reads are ``scan_in[0]`` and the readout's mask limit, and no
+bank loop path is among the worst of either.
+
+The configurations of releases 1.1 to 1.4 gave: ``bulldog_a_metal`` OPEN, 30 passed, open: mutants.
+
+Here is an excerpt of the run's last lines::
+
+   SIGNOFF OPEN bulldog_a_160 (not signed off): 28 passed; open: mutants
+   SIGNOFF OPEN bulldog_b_160 (not signed off): 28 passed; open: mutants
+   SIGNOFF OPEN bulldog_a_metal (not signed off): 30 passed; open: mutants
+
+The kit's extra DRC rules on run 61's GDS (runs 62 and 63)
+-----------------------------------------------------------
+
+Copies of the two configurations with ``extra_rules = true`` ran ``signoff run --only drc -j 3`` on
+run 61's release 2.0 GDS in the clean clone, beside the sign-off runs, from 13:27. Both passed,
+revision A (run 62) after 7,043 s and B (run 63) after 5,780 s::
+
+   PASS  drc          3 of 3 items passed, 7043 s
+   PASS  drc          3 of 3 items passed, 5780 s
+
+The SRAMs are black boxes in these decks, and density was not checked.
+
 What was not run
 ----------------
 
-- ``make signoff`` over all five releases and ten configurations as one command was not run on a
-  clean clone; its steps ran one by one (runs 49, 53 and 55).
 - The release bars (``--release``) were not run; with the mutant rows open they fail.
 - The SRAMs are black boxes in DRC and LVS, and density was not checked.

@@ -527,6 +527,50 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      - 0
      - 63,819, 1.205
      - r20
+   * - 60
+     - 5a1ac7d
+     - A 2.0
+     - GDS
+     - +0.306
+     - 0
+     - +0.057
+     - (2,618)
+     - 0
+     - 63,829, 1.219
+     - r20
+   * - 60
+     - 5a1ac7d
+     - B 2.0
+     - GDS
+     - +0.199
+     - 0
+     - +0.077
+     - (1,494)
+     - 0
+     - 63,829, 1.205
+     - r20
+   * - 61
+     - 4c8dde3
+     - A 2.0
+     - whole sign-off, recorded
+     - +0.299
+     - 0
+     - +0.104
+     -
+     - 0
+     - 63,819, 1.219
+     - r20
+   * - 61
+     - 4c8dde3
+     - B 2.0
+     - whole sign-off, recorded
+     - +0.289
+     - 0
+     - +0.111
+     -
+     - 0
+     - 63,819, 1.205
+     - r20
 
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
 repair, which sets the outline, except from run 6 on, where it is the routed cell area that sign-off
@@ -561,10 +605,15 @@ over the adjusted capacity at placement, and their area the cell area before rep
 Runs 44 to 46 each place one patch on release 1.4's copy in a folder of its own, and their cell count
 is that copy's. Run 48 was not taken.
 
-Runs 49 to 57 are release 2.0's clock tree, routing and sign-off (r20). Run 49 rebuilt releases 1.1
+Runs 49 to 63 are release 2.0's clock tree, routing and sign-off (r20). Run 49 rebuilt releases 1.1
 to 1.4 on a clean clone and found all eight final DEFs equal to those of record. Runs 50 and 53 give
 the flow's own figures after its final stage, and their overflow the tracks over the adjusted capacity
 at global route, all with free tracks. Run 51 (a first sign-off of A, not recorded), run 52 (scratch
 builds of the macro clock branch) and run 54 (the first record runs, which failed setup on
 ``scan_in[0]``), runs 56 and 57 (the kit's extra DRC rules on release 2.0's GDS) and run 58 (its
-hand-off views) have no row of their own either.
+hand-off views) have no row of their own either. Run 59 (three scratch builds with changes ahead of
+the tree, not taken) has no row. Run 60 gives the flow's figures of the layouts with the routed
+macro clock step and the added spare groups, built in the work tree at commit 5a1ac7d. Run 61 is one
+``make signoff`` over releases 1.1 to 2.0 with ``--record`` on a clean clone; its rows here are
+release 2.0's, and the other eight configurations' verdicts are in r20. Runs 62 and 63 (the kit's
+extra DRC rules on run 61's release 2.0 GDS) have no row of their own.

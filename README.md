@@ -11,7 +11,7 @@ height given to the north neighbour. It comes in two speed grades on the same ou
 
 ![Revision A of release 2.0, routed](runs/bulldog_a_160_routed.png)
 
-Revision A of release 2.0 after routing (run 53): SRAM rows along the south and north edges, the
+Revision A of release 2.0 after routing (run 60): SRAM rows along the south and north edges, the
 back-to-back trace banks through the middle, TopMetal1 supply straps across the core. Revision B's is
 in `runs/bulldog_b_160_routed.png`, and release 1.1's layouts in `runs/bulldog_a_routed.png` and
 `runs/bulldog_b_routed.png`.
@@ -22,52 +22,52 @@ The table gives the newest release of each grade in both revisions.
 
 | target (specification or plan) | limit | 1.4 A | 1.4 B | 2.0 A | 2.0 B | from |
 |---|---|---|---|---|---|---|
-| frame latency, last sample to bin 0 | at most 40 cycles, fixed | 31 | 31 | 31 | 31 | `bench_frame_latency`, runs 40 and 55 |
-| throughput | one frame every 512 cycles | 512 | 512 | 512 | 512 | `bench_frame_cycles`, runs 40 and 55 |
-| readout pass | about 1,100 cycles | 1,035 | 1,035 | 1,034 | 1,034 | `bench_readout_cycles`, runs 40 and 55 |
+| frame latency, last sample to bin 0 | at most 40 cycles, fixed | 31 | 31 | 31 | 31 | `bench_frame_latency`, runs 40 and 61 |
+| throughput | one frame every 512 cycles | 512 | 512 | 512 | 512 | `bench_frame_cycles`, runs 40 and 61 |
+| readout pass | about 1,100 cycles | 1,035 | 1,035 | 1,034 | 1,034 | `bench_readout_cycles`, runs 40 and 61 |
 | clock period, `clk` | 140 or 160 MHz | 7.142 ns | 7.142 ns | 6.25 ns | 6.25 ns | the SDC of each grade |
-| setup, slow corner, 0.21 ns, 5% OCV (worst mode) | at least 0 | +0.371 ns | +0.209 ns | +0.299 ns | +0.291 ns | sign-off `slack`, runs 40 and 55 |
-| hold, fast corner (worst corner) | at least 0 | +0.104 ns | +0.096 ns | +0.104 ns | +0.111 ns | sign-off `slack`, runs 40 and 55 |
-| port budgets (west 2.9, east 3.2, south 3.6 ns) | met | met | met | met | met | sign-off `sdc`, `slack`, runs 40 and 55 |
-| static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.14% (1.66 mV) | 0.22% (2.61 mV) | 0.18% (2.22 mV) | sign-off `ir`, runs 40 and 55 |
-| DRC (the kit's main rules), LVS, antennas | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off `drc`, `lvs`, `antenna`, runs 40 and 55 |
-| the kit's extra DRC rules | clean | clean (run 41) | clean (run 42) | clean (run 56) | clean (run 57) | sign-off `drc` with the extra rules |
-| die area (locked goal) | A 3,150,000, B 2,932,000 um² | 3,149,849 um² | 2,931,637 um² | 3,149,849 um² | 2,931,637 um² | sign-off `goals`, runs 40 and 55 |
-| utilization with the spare cells | 49% (A) and about 55% (B), bands of 49.0 to 52.5% and 54.5 to 58.5% for 2.0 | 49.59% | 54.96% | 50.63% | 56.09% | the project's utilization check, runs 39 and 47 |
-| pins unmoved | west, east, south of B as A, and every pin of 2.0 as 1.4 | unchanged, LEF as release 1.3 | none moved against A, LEF as release 1.3 | 111 of 111 at 1.4's places | 111 of 111 at 1.4's places, none moved against A | `make metal-project-checks` and `metal-handoff` (run 39), `make GRADE=160 grade-project-checks` (run 53) |
-| clock arrival spread at the flops, latest arrival | 0.30, 2.5 ns (plan) | 0.188, 2.395 ns | 0.165, 2.379 ns | 0.184, 2.114 ns | 0.251, 2.379 ns | `make metal-project-checks` (run 39), `make GRADE=160 grade-project-checks` (run 53) |
-| SRAMs' lead over their capture flops (2.0) | 0.2 to 0.3 ns (plan) | | | 0.205 to **0.312** ns | 0.207 to **0.309** ns | the same, run 53 |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 15 of 20 | **25 of 30, open** / 15 of 20 | sign-off `mutants`, runs 40 and 55 |
-| cells at synthesis | about 33,000 (estimate), ceiling 66,000 | 63,867 | same netlist | 63,819 | same netlist | sign-off `size`, runs 40 and 55 |
-| power, sustained workload | | 93.6 mW | 91.8 mW | 108.6 mW | 106.9 mW | sign-off `power`, runs 40 and 55 |
+| setup, slow corner, 0.21 ns, 5% OCV (worst mode) | at least 0 | +0.371 ns | +0.209 ns | +0.299 ns | +0.289 ns | sign-off `slack`, runs 40 and 61 |
+| hold, fast corner (worst corner) | at least 0 | +0.104 ns | +0.096 ns | +0.104 ns | +0.111 ns | sign-off `slack`, runs 40 and 61 |
+| port budgets (west 2.9, east 3.2, south 3.6 ns) | met | met | met | met | met | sign-off `sdc`, `slack`, runs 40 and 61 |
+| static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.14% (1.66 mV) | 0.22% (2.61 mV) | 0.18% (2.22 mV) | sign-off `ir`, runs 40 and 61 |
+| DRC (the kit's main rules), LVS, antennas | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off `drc`, `lvs`, `antenna`, runs 40 and 61 |
+| the kit's extra DRC rules | clean | clean (run 41) | clean (run 42) | clean (run 62) | clean (run 63) | sign-off `drc` with the extra rules |
+| die area (locked goal) | A 3,150,000, B 2,932,000 um² | 3,149,849 um² | 2,931,637 um² | 3,149,849 um² | 2,931,637 um² | sign-off `goals`, runs 40 and 61 |
+| utilization with the spare cells | 49% (A) and about 55% (B), bands of 49.0 to 52.5% and 54.5 to 58.5% for 2.0 | 49.59% | 54.96% | 50.67% | 56.09% | the project's utilization check, runs 39 and 60 |
+| pins unmoved | west, east, south of B as A, and every pin of 2.0 as 1.4 | unchanged, LEF as release 1.3 | none moved against A, LEF as release 1.3 | 111 of 111 at 1.4's places | 111 of 111 at 1.4's places, none moved against A | `make metal-project-checks` and `metal-handoff` (run 39), `make GRADE=160 grade-project-checks` and `grade-handoff` (run 60) |
+| clock arrival spread at the flops, latest arrival | 0.30, 2.5 ns (plan) | 0.188, 2.395 ns | 0.165, 2.379 ns | 0.184, 2.114 ns | 0.251, 2.379 ns | `make metal-project-checks` (run 39), `make GRADE=160 grade-project-checks` (run 60) |
+| SRAMs' lead over their capture flops (2.0) | 0.2 to 0.3 ns (plan) | | | 0.208 to 0.280 ns | 0.219 to 0.253 ns | the same, run 60 |
+| spare cells, every cell within 200 um of a whole group | met | 196.0 um | 195.9 um | 197.1 um | 199.4 um | the spare stages' coverage check, runs 39 (release 1.3's groups, which release 1.4 keeps) and 60 |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 15 of 20 | **25 of 30, open** / 15 of 20 | sign-off `mutants`, runs 40 and 61 |
+| cells at synthesis | about 33,000 (estimate), ceiling 66,000 | 63,867 | same netlist | 63,819 | same netlist | sign-off `size`, runs 40 and 61 |
+| power, sustained workload | | 93.6 mW | 91.8 mW | 108.6 mW | 106.9 mW | sign-off `power`, runs 40 and 61 |
 
 ## Status
 
-**No release is signed off as a whole.** On all eight layouts of releases 1.1 to 1.4 the sign-off
-command passes every check but the mutant score, which catches 25 of 30 against a bar of 26 and
-stands in `signoff/pending` with a reason that starts with `tool:`, because the score follows the
-machine's speed and not the design (`runs/r13_mutant_repeats.rst`). In the one `make signoff` over
-all four releases (run 40), release 1.3's revision B caught 26 of 30 and gave SIGNOFF PASS, so it is
-signed off by that run, and the seven other configurations gave SIGNOFF OPEN on the mutants alone.
-Release 2.0's two revisions give SIGNOFF OPEN on the same mutant row alone (run 55, 28 checks
-passed). Of the project's checks on release 2.0, three miss and stand in `signoff/pending` with their
-figures: two SRAM clock leads 0.012 and 0.009 ns outside the plan's window, 5 port buffers of revision
-A over 200 um from a spare group, and 249 (A) and 233 (B) spare pins that a Via1 on the pin cannot
-reach (`runs/r20_speed_grade_signoff.rst`). Every project check passes on all eight layouts of the
-140 MHz grade.
+**No release is signed off as a whole.** On the layouts of every release the sign-off command passes
+every check but the mutant score, which catches 25 of 30 against a bar of 26 and stands in
+`signoff/pending` with a reason that starts with `tool:`, because the score follows the machine's
+speed and not the design (`runs/r13_mutant_repeats.rst`). In the first `make signoff` over releases
+1.1 to 1.4 (run 40), release 1.3's revision B caught 26 of 30 and gave SIGNOFF PASS, so it is signed
+off by that run. In run 61, one `make signoff` over all five releases on a clean clone, release 2.0's
+two revisions gave SIGNOFF OPEN on the mutant row alone (28 checks passed), and so did release 1.4's
+revision A (30 checks passed); the run's other configurations had not ended at this commit. Release 2.0's
+project checks all pass but the spare pin access: 268 (A) and 233 (B) spare pins that a Via1 on the
+pin cannot reach stand in `signoff/pending` (`runs/r20_speed_grade_signoff.rst`). Every project check
+passes on all eight layouts of the 140 MHz grade.
 
 The 1.4 columns come from the whole sign-off of run 40 at commit 5717a04, on a clean clone with an
 empty HOME and the locked limits beside it (`runs/signoff.csv`), and from the project's checks of run
-39 at commit c03e3aa. The 2.0 columns come from the record runs of run 55 at commit 2666939 and the
-project's checks of run 53 on the same layouts, built at commit 9ea5301 on a clean clone
-(`runs/r20_speed_grade_signoff.rst`); commit 2666939 changed only the functional SDC of the scan
-pins, which no layout stage reads. The runs, commits, full tables and gaps of every release are
-in `doc/releases.rst`, and chip integration reads `doc/integration.rst`.
+39 at commit c03e3aa. The 2.0 columns come from run 61 at commit 4c8dde3, one `make signoff` with
+`--record` on a clean clone with an empty HOME and the locked limits beside it, from the kit's extra
+DRC rules on its GDS (runs 62 and 63), and from the project's checks of run 60, whose layouts run 61
+rebuilt DEF for DEF (`runs/r20_speed_grade_signoff.rst`). The runs, commits, full tables and gaps of
+every release are in `doc/releases.rst`, and chip integration reads `doc/integration.rst`.
 
 ## Releases
 
-- 2.0, RTL frozen at commit 945588b, layouts at commit 9ea5301: the 160 MHz grade on release 1.4's
-  outlines and pins (runs 43 to 57).
+- 2.0, RTL frozen at commit 945588b, layouts and sign-off at commit 4c8dde3: the 160 MHz grade on
+  release 1.4's outlines and pins (runs 43 to 63).
 - 1.4, commit 5717a04: a mask-failed flag in bit 21 of the status word, made in metal alone.
 - 1.3, commit 2bbbb1d: spare-cell groups on release 1.2's layouts, the same function.
 - 1.2, commit 76fe4df: functional ECO, a mask region fails when its peak reaches its limit.
@@ -113,7 +113,7 @@ For release 2.0 it runs the design and bench checks on both 160 MHz configuratio
 revision A through scan stitching with the equivalence proof, both revisions placed with their spares
 under the floorplan, scan and utilization targets, the early sign-off of both, the scan shift, the
 reset from unknown, the pin comparisons and the bank loop's proof, each check with its failing case,
-and the failing case of the spare pin access count.
+and the failing cases of the spare pin access count and of the spare groups added after routing.
 Its mutant step can end either way on the same commit, as the status above says.
 
 Other targets:
@@ -133,6 +133,7 @@ Other targets:
   `REV=a|b route_estimate` (global-route overflow when placed), `grade-checks` (coverage, utilization,
   floorplan and scan targets, scan shift), `release-pins`, `REV=a|b path-classes PATH_STAGE=spare_place`
   (the worst placed path into each unit and SRAM read), `REV=a|b picture`, `REV=a|b gds`,
+  `REV=a|b spare_top_up` (spare groups for cells that the tree's repair left beyond every group),
   `grade-project-checks`, `grade-spare-access` (spare pins that the router can reach),
   `REV=a test-macro-lead`, `grade-handoff`.
 
