@@ -546,11 +546,44 @@ Sign-off of every release as one command (run 61)
 -------------------------------------------------
 
 A clean clone at commit 4c8dde3, with an empty HOME and the locked limits beside it, ran ``make signoff
-SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` as one command. It built release 2.0's
-two layouts, releases 1.1 to 1.4 with their proofs and failing cases, signed off all ten
-configurations one after the other with ``--record``, and ran the project's checks on every layout.
-The run had not ended at this commit; its wall time and the verdicts of the configurations not
-named below follow when it ends.
+SIGNOFF_SIDE_BY_SIDE=1 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` as one command from 13:11. It built
+release 2.0's two layouts and releases 1.1 to 1.4 with their proofs, failing cases and layer
+comparison (all passed, in about 70 minutes), and began the sign-off runs one after the other at
+14:04. At 16:35 the machine's disk filled: the clone's build had grown to 32 GB beside other builds.
+``bulldog_b_spare`` failed at once on writing its layout database, ``bulldog_a_eco``'s bench could not
+elaborate, the last three runs wrote nothing, and the project's checks at the end stopped on their
+first log. The command ended with status 2 after 12,355 s. Five configurations had ended before:
+
+.. list-table:: Run 61's sign-off verdicts before the disk filled
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - configuration
+     - ended
+     - verdict
+   * - ``bulldog_a_160``
+     - 14:28
+     - SIGNOFF OPEN, 28 passed, open: mutants
+   * - ``bulldog_b_160``
+     - 14:53
+     - SIGNOFF OPEN, 28 passed, open: mutants
+   * - ``bulldog_a_metal``
+     - 15:30
+     - SIGNOFF OPEN, 30 passed, open: mutants
+   * - ``bulldog_b_metal``
+     - 16:07
+     - SIGNOFF OPEN, 30 passed, open: mutants
+   * - ``bulldog_a_spare``
+     - 16:35
+     - SIGNOFF OPEN, 29 passed, open: mutants
+   * - ``bulldog_b_spare``, ``bulldog_a_eco``, ``bulldog_b_eco``, ``bulldog_a``, ``bulldog_b``
+     - 16:36
+     - not judged: no space left on the disk
+
+So the one-command run of every release is not yet recorded; it needs to run again with room on the
+disk, or side by side (``SIGNOFF_SIDE_BY_SIDE=2``) to end sooner. The records of the five runs that
+ended are valid, and ``runs/signoff.csv`` takes release 2.0's rows from them (release 1.4's figures
+came out unchanged).
 
 Release 2.0's layouts came out equal, DEF for DEF, to those of run 60, and all eight final DEFs of
 releases 1.1 to 1.4 equal to those of record (release 1.4's, from run 40). Both release 2.0 revisions
@@ -644,13 +677,10 @@ with 0.069 ns less lead, ``u_bank0`` of B lost 0.088 ns with 0.083 ns less. The 
 all SRAM reads; B's next after the reads are ``scan_in[0]`` and the readout's mask limit, and no
 bank loop path is among the worst of either.
 
-The configurations of releases 1.1 to 1.4 gave: ``bulldog_a_metal`` OPEN, 30 passed, open: mutants.
-
-Here is an excerpt of the run's last lines::
+Here is an excerpt of the release 2.0 runs' last lines::
 
    SIGNOFF OPEN bulldog_a_160 (not signed off): 28 passed; open: mutants
    SIGNOFF OPEN bulldog_b_160 (not signed off): 28 passed; open: mutants
-   SIGNOFF OPEN bulldog_a_metal (not signed off): 30 passed; open: mutants
 
 The kit's extra DRC rules on run 61's GDS (runs 62 and 63)
 -----------------------------------------------------------
@@ -667,5 +697,7 @@ The SRAMs are black boxes in these decks, and density was not checked.
 What was not run
 ----------------
 
+- ``make signoff`` over all five releases as one command (run 61) stopped when the disk filled, after
+  five of its ten sign-off runs; it was not run again.
 - The release bars (``--release``) were not run; with the mutant rows open they fail.
 - The SRAMs are black boxes in DRC and LVS, and density was not checked.

@@ -614,6 +614,7 @@ builds of the macro clock branch) and run 54 (the first record runs, which faile
 hand-off views) have no row of their own either. Run 59 (three scratch builds with changes ahead of
 the tree, not taken) has no row. Run 60 gives the flow's figures of the layouts with the routed
 macro clock step and the added spare groups, built in the work tree at commit 5a1ac7d. Run 61 is one
-``make signoff`` over releases 1.1 to 2.0 with ``--record`` on a clean clone; its rows here are
-release 2.0's, and the other eight configurations' verdicts are in r20. Runs 62 and 63 (the kit's
+``make signoff`` over releases 1.1 to 2.0 with ``--record`` on a clean clone, which stopped when the
+disk filled after five of its ten sign-off runs; its rows here are release 2.0's, and the other
+verdicts are in r20. Runs 62 and 63 (the kit's
 extra DRC rules on run 61's release 2.0 GDS) have no row of their own.

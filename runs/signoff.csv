@@ -18,20 +18,20 @@ bulldog_a,wire_length_um,4.06165e+06
 bulldog_a_160,bench_frame_cycles,512
 bulldog_a_160,bench_frame_latency,31
 bulldog_a_160,bench_readout_cycles,1034
-bulldog_a_160,cell_area_um2,1.21845e+06
+bulldog_a_160,cell_area_um2,1.2194e+06
 bulldog_a_160,core_area_um2,3.06808e+06
 bulldog_a_160,die_area_um2,3.14985e+06
 bulldog_a_160,excepted_endpoints,19610
 bulldog_a_160,exceptions,11
-bulldog_a_160,hold_slack_ns,0.103993
+bulldog_a_160,hold_slack_ns,0.103994
 bulldog_a_160,max_delays_ns,6
 bulldog_a_160,multicycles,3
 bulldog_a_160,period_ns,6.25
-bulldog_a_160,power_mw,108.639
+bulldog_a_160,power_mw,108.634
 bulldog_a_160,setup_slack_ns,0.299374
 bulldog_a_160,synth_cells,63819
 bulldog_a_160,timed_endpoints,68726
-bulldog_a_160,wire_length_um,3.89375e+06
+bulldog_a_160,wire_length_um,3.89477e+06
 bulldog_a_eco,bench_frame_cycles,512
 bulldog_a_eco,bench_frame_latency,31
 bulldog_a_eco,bench_readout_cycles,1035
@@ -99,20 +99,20 @@ bulldog_b,wire_length_um,3.96564e+06
 bulldog_b_160,bench_frame_cycles,512
 bulldog_b_160,bench_frame_latency,31
 bulldog_b_160,bench_readout_cycles,1034
-bulldog_b_160,cell_area_um2,1.20459e+06
+bulldog_b_160,cell_area_um2,1.2047e+06
 bulldog_b_160,core_area_um2,2.85162e+06
 bulldog_b_160,die_area_um2,2.93164e+06
 bulldog_b_160,excepted_endpoints,19610
 bulldog_b_160,exceptions,11
-bulldog_b_160,hold_slack_ns,0.111414
+bulldog_b_160,hold_slack_ns,0.110612
 bulldog_b_160,max_delays_ns,6
 bulldog_b_160,multicycles,3
 bulldog_b_160,period_ns,6.25
-bulldog_b_160,power_mw,106.933
-bulldog_b_160,setup_slack_ns,0.291001
+bulldog_b_160,power_mw,106.932
+bulldog_b_160,setup_slack_ns,0.289331
 bulldog_b_160,synth_cells,63819
 bulldog_b_160,timed_endpoints,68726
-bulldog_b_160,wire_length_um,3.79087e+06
+bulldog_b_160,wire_length_um,3.79122e+06
 bulldog_b_eco,bench_frame_cycles,512
 bulldog_b_eco,bench_frame_latency,31
 bulldog_b_eco,bench_readout_cycles,1035

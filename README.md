@@ -50,17 +50,18 @@ every check but the mutant score, which catches 25 of 30 against a bar of 26 and
 speed and not the design (`runs/r13_mutant_repeats.rst`). In the first `make signoff` over releases
 1.1 to 1.4 (run 40), release 1.3's revision B caught 26 of 30 and gave SIGNOFF PASS, so it is signed
 off by that run. In run 61, one `make signoff` over all five releases on a clean clone, release 2.0's
-two revisions gave SIGNOFF OPEN on the mutant row alone (28 checks passed), and so did release 1.4's
-revision A (30 checks passed); the run's other configurations had not ended at this commit. Release 2.0's
-project checks all pass but the spare pin access: 268 (A) and 233 (B) spare pins that a Via1 on the
-pin cannot reach stand in `signoff/pending` (`runs/r20_speed_grade_signoff.rst`). Every project check
-passes on all eight layouts of the 140 MHz grade.
+two revisions gave SIGNOFF OPEN on the mutant row alone (28 checks passed), as did both revisions of
+release 1.4 and release 1.3's revision A, before the machine's disk filled and stopped the other five
+runs and the project's checks; that run of every release as one command has still to be made.
+Release 2.0's project checks all pass but the spare pin access: 268 (A) and 233 (B) spare pins that a Via1 on the
+pin cannot reach stand in `signoff/pending` (`runs/r20_speed_grade_signoff.rst`). Every project
+check passes on all eight layouts of the 140 MHz grade.
 
 The 1.4 columns come from the whole sign-off of run 40 at commit 5717a04, on a clean clone with an
 empty HOME and the locked limits beside it (`runs/signoff.csv`), and from the project's checks of run
-39 at commit c03e3aa. The 2.0 columns come from run 61 at commit 4c8dde3, one `make signoff` with
-`--record` on a clean clone with an empty HOME and the locked limits beside it, from the kit's extra
-DRC rules on its GDS (runs 62 and 63), and from the project's checks of run 60, whose layouts run 61
+39 at commit c03e3aa. The 2.0 columns come from the release 2.0 runs of run 61 at commit 4c8dde3, a
+`make signoff` with `--record` on a clean clone with an empty HOME and the locked limits beside it,
+from the kit's extra DRC rules on its GDS (runs 62 and 63), and from the project's checks of run 60, whose layouts run 61
 rebuilt DEF for DEF (`runs/r20_speed_grade_signoff.rst`). The runs, commits, full tables and gaps of
 every release are in `doc/releases.rst`, and chip integration reads `doc/integration.rst`.
 
@@ -92,7 +93,8 @@ On a clean clone with an empty HOME:
     make GRADE=160 grade-project-checks   # the project's checks on both release 2.0 layouts
     make GRADE=160 grade-handoff      # release 2.0's views, checked, and their pins against release 1.4's
 
-`SIGNOFF_SIDE_BY_SIDE=N` runs N sign-off runs at a time with `SIGNOFF_CORES` threads each, and
+`make signoff` needs room under `build/`: run 61's clone grew to 32 GB before its disk filled, so
+allow at least 40 GB. `SIGNOFF_SIDE_BY_SIDE=N` runs N sign-off runs at a time with `SIGNOFF_CORES` threads each, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the same runs. Build results go to `build/`,
 which each checkout creates afresh.
 
