@@ -1,4 +1,4 @@
-Release 2.0: clock tree, routing and sign-off at 160 MHz (runs 49 to 63)
+Release 2.0: clock tree, routing and sign-off at 160 MHz (runs 49 to 65)
 ========================================================================
 
 Release 2.0's RTL is frozen at commit 945588b, the last of its three patches; every run here builds
@@ -207,7 +207,70 @@ Most blocked pins lie under Metal2 signal and clock wires routed across them; th
 nets block 35 (A) and 45 (B). Most of the rest have a clear via on the next track, which the router
 reaches by a short Metal1 wire, as it did for release 1.4's change, but the check does not count that
 way, so it fails, and ``spare_access_160`` stands in ``signoff/pending``. Keeping Metal2 off the
-spares' track crossings while routing is the next measure; it was not tried.
+spares' track crossings while routing is the next measure, which run 65 tried in a scratch build.
+
+Keeping Metal2 off the spare pins (run 65)
+------------------------------------------
+
+Run 65 tried that measure in a scratch clone at commit cbfabae, on revision B's layout of record from
+the tree's repair on, with four threads. A study script, built on the check's own readers and spacing
+rule, chose Metal2 blocks for the spare pins from the repaired layout. The global routing stage
+created them as routing obstructions, and they were deleted again before the layout was saved. An
+unchanged rerun at four threads first gave the record's global-route, routed and final DEFs byte for
+byte, and the record's count, so each try below differs from the record by its blocks alone.
+
+.. list-table:: Revision B, run 65, four threads
+   :header-rows: 1
+   :widths: 34 16 14 18 18
+
+   * - try
+     - reachable
+     - router violations
+     - wirelength, routed
+     - final WNS, hold at fast
+   * - record (unchanged rerun)
+     - 2,894 of 3,127
+     - 0
+     - 3,788,880 um
+     - +0.199, +0.077 ns
+   * - 1: a block on one crossing of each pin
+     - not reached
+     - 460
+     - 3,804,591 um
+     - not reached
+   * - 2: a pad block on each open output, two blocks on the track of each tied pin
+     - 3,098 of 3,127
+     - 0
+     - 3,807,815 um
+     - +0.247, +0.075 ns
+   * - 3: as 2, blocks kept through the ECO stage and not dropped beside open outputs
+     - 3,119 of 3,127
+     - 0
+     - 3,799,250 um
+     - +0.303, +0.077 ns
+
+Try 1 failed because the Metal2 tracks lie on two grids, of 0.42 and 0.48 um, so the two crossings of
+a tied pin usually lie 0.06 to 0.18 um apart, and the block took its tie net's only way into the pin.
+420 of the 460 violations were such tie nets against a block. Try 2 therefore gave a tied pin two
+0.2 um blocks on its track, about 0.78 um beyond its crossings, which keep other nets from running
+along the track over the pin and leave its own tie net the place for a via, and gave an open output a
+block the size of a Via1's Metal2 pad on one crossing. Of its 29 misses, 8 were lost to clock leaves
+that the tree's ECO stage rerouted over crossings freed when the blocks were deleted after detailed
+routing, and 16 had a block on one side only, dropped where an open output stood on the same track.
+Try 3 mended both. Its 8 misses are 7 pins under another tie net of the same group, which runs
+across the gap between the blocks, and one under a signal net (``spare_17_inv_3`` pin A). No try
+left an antenna violation, and the global route's overflow after repair stayed within about 2% of
+the record's.
+
+Try 3 on revision A, compared with the record made at eight threads, reached 3,337 of 3,363 pins with
+no router violation or antenna, 0.4% less wire, final WNS +0.266 ns (record +0.306 ns) and hold at the
+fast corner +0.067 ns (record +0.057 ns). 21 of its 26 misses lie in the three groups that the
+top-up stage adds after routing, which got no blocks.
+
+The measure is not in release 2.0, whose layouts stay as run 64 judged them. Taking it
+needs its own failing case, blocks for the groups added after routing, a way for tie nets to keep
+clear of other pins of their group, and a sign-off of the new layouts. The study's script and flow
+changes are not in the repository.
 
 Sign-off
 --------
@@ -580,8 +643,8 @@ first log. The command ended with status 2 after 12,355 s. Five configurations h
      - 16:36
      - not judged: no space left on the disk
 
-So the one-command run of every release is not yet recorded; it needs to run again with room on the
-disk, or side by side (``SIGNOFF_SIDE_BY_SIDE=2``) to end sooner. The records of the five runs that
+So run 61 does not stand as the one-command run of every release; run 64 (below) made it again, side
+by side and with room on the disk. The records of the five runs that
 ended are valid, and ``runs/signoff.csv`` takes release 2.0's rows from them (release 1.4's figures
 came out unchanged).
 
@@ -694,10 +757,82 @@ revision A (run 62) after 7,043 s and B (run 63) after 5,780 s::
 
 The SRAMs are black boxes in these decks, and density was not checked.
 
+Sign-off of every release as one command (run 64)
+-------------------------------------------------
+
+A clean clone at commit cbfabae, with an empty HOME and the locked limits beside it, ran ``make signoff
+SIGNOFF_SIDE_BY_SIDE=2 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` as one command from 17:27, with 79 GB
+free on the disk. The commits since run 61's change records and documents alone. The command built
+release 2.0's two layouts and releases 1.1 to 1.4 with their proofs, failing cases and layer
+comparisons in 40 minutes, all passing, then ran the ten sign-off runs two at a time with seven threads
+each from 18:07 to 20:17, and the project's checks of every layout to 20:26. It ended with status 2
+after 10,776 s (just under three hours), because the spare pin access check of release 2.0 failed in both
+revisions, with the counts of its pending row ``spare_access_160``. Every other step passed. The clone's
+build grew to 41 GB, and 44 GB were still free at the end.
+
+All ten final DEFs were equal byte for byte to those of record (release 2.0's of runs 60 and 61,
+release 1.1 to 1.4's of run 40), and ``--record`` wrote ``runs/signoff.csv`` again without a change to
+any figure. Each configuration gave **SIGNOFF OPEN**, open on its mutant row alone:
+
+.. list-table:: Run 64's sign-off verdicts
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - configuration
+     - ended
+     - verdict
+   * - ``bulldog_a_160``
+     - 18:30
+     - SIGNOFF OPEN, 28 passed, open: mutants (25 of 30, control 15 of 20)
+   * - ``bulldog_b_160``
+     - 18:29
+     - SIGNOFF OPEN, 28 passed, open: mutants (25 of 30, control 15 of 20)
+   * - ``bulldog_a_metal``
+     - 19:01
+     - SIGNOFF OPEN, 30 passed, open: mutants (25 of 30, control 16 of 20)
+   * - ``bulldog_b_metal``
+     - 18:59
+     - SIGNOFF OPEN, 30 passed, open: mutants (25 of 30, control 16 of 20)
+   * - ``bulldog_a_spare``
+     - 19:26
+     - SIGNOFF OPEN, 29 passed, open: mutants (25 of 30, control 16 of 20)
+   * - ``bulldog_b_spare``
+     - 19:27
+     - SIGNOFF OPEN, 29 passed, open: mutants (25 of 30, control 16 of 20)
+   * - ``bulldog_a_eco``
+     - 19:52
+     - SIGNOFF OPEN, 29 passed, open: mutants (25 of 30, control 16 of 20)
+   * - ``bulldog_b_eco``
+     - 19:51
+     - SIGNOFF OPEN, 29 passed, open: mutants (25 of 30, control 16 of 20)
+   * - ``bulldog_a``
+     - 20:17
+     - SIGNOFF OPEN, 28 passed, open: mutants (25 of 30, control 17 of 20)
+   * - ``bulldog_b``
+     - 20:17
+     - SIGNOFF OPEN, 28 passed, open: mutants (25 of 30, control 17 of 20)
+
+Release 2.0's survivors are again 16, 17, 18, 21 and 26, and those of releases 1.1 to 1.4 again 16,
+17, 18, 22 and 27. Release 2.0's figures are those of run 61 in the tables above, to the last digit
+of the report (setup +0.299 / +0.289 ns, hold +0.104 / +0.111 ns, IR 0.218% / 0.185%, power 108.6 /
+106.9 mW). Release 1.4's are those of run 40 (setup +0.371 / +0.209 ns, hold +0.104 / +0.096 ns).
+Release 1.3's revision B, which caught 26 of 30 in run 40 and so passed, caught 25 here.
+
+The project's checks passed on all eight layouts of releases 1.1 to 1.4, and on release 2.0's except
+the spare pin access: reset from unknown, pin comparisons against A and against release 1.4, floorplan,
+scan and utilization targets, spare coverage, clock check with the SRAM leads, and TopMetal2 spacing
+all passed, and the SRAM lead check's failing case failed as it must. The last lines::
+
+   SIGNOFF OPEN bulldog_a_160 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN bulldog_b_160 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL spare pin access: 268 of 3363 spare pins unreachable, in 55 of 57 groups
+   FAIL spare pin access: 233 of 3127 spare pins unreachable, in 53 of 53 groups
+   release 2.0 project checks failed: spare-access-a spare-access-b
+
 What was not run
 ----------------
 
-- ``make signoff`` over all five releases as one command (run 61) stopped when the disk filled, after
-  five of its ten sign-off runs; it was not run again.
+- ``make signoff`` over all five releases as one command ended with status 2 in run 64, on the spare
+  pin access alone (run 61 had stopped when the disk filled).
 - The release bars (``--release``) were not run; with the mutant rows open they fail.
 - The SRAMs are black boxes in DRC and LVS, and density was not checked.

@@ -571,6 +571,28 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      - 0
      - 63,819, 1.205
      - r20
+   * - 64
+     - cbfabae
+     - A 2.0
+     - whole sign-off, recorded
+     - +0.299
+     - 0
+     - +0.104
+     -
+     - 0
+     - 63,819, 1.219
+     - r20
+   * - 64
+     - cbfabae
+     - B 2.0
+     - whole sign-off, recorded
+     - +0.289
+     - 0
+     - +0.111
+     -
+     - 0
+     - 63,819, 1.205
+     - r20
 
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
 repair, which sets the outline, except from run 6 on, where it is the routed cell area that sign-off
@@ -605,7 +627,7 @@ over the adjusted capacity at placement, and their area the cell area before rep
 Runs 44 to 46 each place one patch on release 1.4's copy in a folder of its own, and their cell count
 is that copy's. Run 48 was not taken.
 
-Runs 49 to 63 are release 2.0's clock tree, routing and sign-off (r20). Run 49 rebuilt releases 1.1
+Runs 49 to 65 are release 2.0's clock tree, routing and sign-off (r20). Run 49 rebuilt releases 1.1
 to 1.4 on a clean clone and found all eight final DEFs equal to those of record. Runs 50 and 53 give
 the flow's own figures after its final stage, and their overflow the tracks over the adjusted capacity
 at global route, all with free tracks. Run 51 (a first sign-off of A, not recorded), run 52 (scratch
@@ -617,4 +639,8 @@ macro clock step and the added spare groups, built in the work tree at commit 5a
 ``make signoff`` over releases 1.1 to 2.0 with ``--record`` on a clean clone, which stopped when the
 disk filled after five of its ten sign-off runs; its rows here are release 2.0's, and the other
 verdicts are in r20. Runs 62 and 63 (the kit's
-extra DRC rules on run 61's release 2.0 GDS) have no row of their own.
+extra DRC rules on run 61's release 2.0 GDS) have no row of their own. Run 64 is the same command
+on a clean clone at commit cbfabae, two runs at a time, which judged all ten configurations and ran
+every project check, and ended with status 2 on the spare pin access alone; its rows here are release
+2.0's, and all ten verdicts are in r20. Run 65 (a scratch study of Metal2 blocks at the spare pins,
+not taken) has no row.

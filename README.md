@@ -22,25 +22,25 @@ The table gives the newest release of each grade in both revisions.
 
 | target (specification or plan) | limit | 1.4 A | 1.4 B | 2.0 A | 2.0 B | from |
 |---|---|---|---|---|---|---|
-| frame latency, last sample to bin 0 | at most 40 cycles, fixed | 31 | 31 | 31 | 31 | `bench_frame_latency`, runs 40 and 61 |
-| throughput | one frame every 512 cycles | 512 | 512 | 512 | 512 | `bench_frame_cycles`, runs 40 and 61 |
-| readout pass | about 1,100 cycles | 1,035 | 1,035 | 1,034 | 1,034 | `bench_readout_cycles`, runs 40 and 61 |
+| frame latency, last sample to bin 0 | at most 40 cycles, fixed | 31 | 31 | 31 | 31 | `bench_frame_latency`, runs 40 and 64 |
+| throughput | one frame every 512 cycles | 512 | 512 | 512 | 512 | `bench_frame_cycles`, runs 40 and 64 |
+| readout pass | about 1,100 cycles | 1,035 | 1,035 | 1,034 | 1,034 | `bench_readout_cycles`, runs 40 and 64 |
 | clock period, `clk` | 140 or 160 MHz | 7.142 ns | 7.142 ns | 6.25 ns | 6.25 ns | the SDC of each grade |
-| setup, slow corner, 0.21 ns, 5% OCV (worst mode) | at least 0 | +0.371 ns | +0.209 ns | +0.299 ns | +0.289 ns | sign-off `slack`, runs 40 and 61 |
-| hold, fast corner (worst corner) | at least 0 | +0.104 ns | +0.096 ns | +0.104 ns | +0.111 ns | sign-off `slack`, runs 40 and 61 |
-| port budgets (west 2.9, east 3.2, south 3.6 ns) | met | met | met | met | met | sign-off `sdc`, `slack`, runs 40 and 61 |
-| static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.14% (1.66 mV) | 0.22% (2.61 mV) | 0.18% (2.22 mV) | sign-off `ir`, runs 40 and 61 |
-| DRC (the kit's main rules), LVS, antennas | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off `drc`, `lvs`, `antenna`, runs 40 and 61 |
+| setup, slow corner, 0.21 ns, 5% OCV (worst mode) | at least 0 | +0.371 ns | +0.209 ns | +0.299 ns | +0.289 ns | sign-off `slack`, runs 40 and 64 |
+| hold, fast corner (worst corner) | at least 0 | +0.104 ns | +0.096 ns | +0.104 ns | +0.111 ns | sign-off `slack`, runs 40 and 64 |
+| port budgets (west 2.9, east 3.2, south 3.6 ns) | met | met | met | met | met | sign-off `sdc`, `slack`, runs 40 and 64 |
+| static IR drop, worst rail | 3% | 0.11% (1.36 mV) | 0.14% (1.66 mV) | 0.22% (2.61 mV) | 0.18% (2.22 mV) | sign-off `ir`, runs 40 and 64 |
+| DRC (the kit's main rules), LVS, antennas | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off `drc`, `lvs`, `antenna`, runs 40 and 64 |
 | the kit's extra DRC rules | clean | clean (run 41) | clean (run 42) | clean (run 62) | clean (run 63) | sign-off `drc` with the extra rules |
-| die area (locked goal) | A 3,150,000, B 2,932,000 um² | 3,149,849 um² | 2,931,637 um² | 3,149,849 um² | 2,931,637 um² | sign-off `goals`, runs 40 and 61 |
-| utilization with the spare cells | 49% (A) and about 55% (B), bands of 49.0 to 52.5% and 54.5 to 58.5% for 2.0 | 49.59% | 54.96% | 50.67% | 56.09% | the project's utilization check, runs 39 and 60 |
-| pins unmoved | west, east, south of B as A, and every pin of 2.0 as 1.4 | unchanged, LEF as release 1.3 | none moved against A, LEF as release 1.3 | 111 of 111 at 1.4's places | 111 of 111 at 1.4's places, none moved against A | `make metal-project-checks` and `metal-handoff` (run 39), `make GRADE=160 grade-project-checks` and `grade-handoff` (run 60) |
-| clock arrival spread at the flops, latest arrival | 0.30, 2.5 ns (plan) | 0.188, 2.395 ns | 0.165, 2.379 ns | 0.184, 2.114 ns | 0.251, 2.379 ns | `make metal-project-checks` (run 39), `make GRADE=160 grade-project-checks` (run 60) |
-| SRAMs' lead over their capture flops (2.0) | 0.2 to 0.3 ns (plan) | | | 0.208 to 0.280 ns | 0.219 to 0.253 ns | the same, run 60 |
-| spare cells, every cell within 200 um of a whole group | met | 196.0 um | 195.9 um | 197.1 um | 199.4 um | the spare stages' coverage check, runs 39 (release 1.3's groups, which release 1.4 keeps) and 60 |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 15 of 20 | **25 of 30, open** / 15 of 20 | sign-off `mutants`, runs 40 and 61 |
-| cells at synthesis | about 33,000 (estimate), ceiling 66,000 | 63,867 | same netlist | 63,819 | same netlist | sign-off `size`, runs 40 and 61 |
-| power, sustained workload | | 93.6 mW | 91.8 mW | 108.6 mW | 106.9 mW | sign-off `power`, runs 40 and 61 |
+| die area (locked goal) | A 3,150,000, B 2,932,000 um² | 3,149,849 um² | 2,931,637 um² | 3,149,849 um² | 2,931,637 um² | sign-off `goals`, runs 40 and 64 |
+| utilization with the spare cells | 49% (A) and about 55% (B), bands of 49.0 to 52.5% and 54.5 to 58.5% for 2.0 | 49.59% | 54.96% | 50.67% | 56.09% | the project's utilization check, runs 39 and 64 |
+| pins unmoved | west, east, south of B as A, and every pin of 2.0 as 1.4 | unchanged, LEF as release 1.3 | none moved against A, LEF as release 1.3 | 111 of 111 at 1.4's places | 111 of 111 at 1.4's places, none moved against A | `make metal-project-checks` and `metal-handoff` (run 39), `make GRADE=160 grade-project-checks` (runs 60 and 64) and `grade-handoff` (run 60) |
+| clock arrival spread at the flops, latest arrival | 0.30, 2.5 ns (plan) | 0.188, 2.395 ns | 0.165, 2.379 ns | 0.184, 2.114 ns | 0.251, 2.379 ns | `make metal-project-checks` (run 39), `make GRADE=160 grade-project-checks` (runs 60 and 64) |
+| SRAMs' lead over their capture flops (2.0) | 0.2 to 0.3 ns (plan) | | | 0.208 to 0.280 ns | 0.219 to 0.253 ns | the same, runs 60 and 64 |
+| spare cells, every cell within 200 um of a whole group | met | 196.0 um | 195.9 um | 197.1 um | 199.4 um | the spare stages' coverage check, runs 39 (release 1.3's groups, which release 1.4 keeps) and 64 |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 16 of 20 | **25 of 30, open** / 15 of 20 | **25 of 30, open** / 15 of 20 | sign-off `mutants`, runs 40 and 64 |
+| cells at synthesis | about 33,000 (estimate), ceiling 66,000 | 63,867 | same netlist | 63,819 | same netlist | sign-off `size`, runs 40 and 64 |
+| power, sustained workload | | 93.6 mW | 91.8 mW | 108.6 mW | 106.9 mW | sign-off `power`, runs 40 and 64 |
 
 ## Status
 
@@ -49,26 +49,27 @@ every check but the mutant score, which catches 25 of 30 against a bar of 26 and
 `signoff/pending` with a reason that starts with `tool:`, because the score follows the machine's
 speed and not the design (`runs/r13_mutant_repeats.rst`). In the first `make signoff` over releases
 1.1 to 1.4 (run 40), release 1.3's revision B caught 26 of 30 and gave SIGNOFF PASS, so it is signed
-off by that run. In run 61, one `make signoff` over all five releases on a clean clone, release 2.0's
-two revisions gave SIGNOFF OPEN on the mutant row alone (28 checks passed), as did both revisions of
-release 1.4 and release 1.3's revision A, before the machine's disk filled and stopped the other five
-runs and the project's checks; that run of every release as one command has still to be made.
-Release 2.0's project checks all pass but the spare pin access: 268 (A) and 233 (B) spare pins that a Via1 on the
-pin cannot reach stand in `signoff/pending` (`runs/r20_speed_grade_signoff.rst`). Every project
-check passes on all eight layouts of the 140 MHz grade.
+off by that run. In run 64, one `make signoff` over all five releases on a clean clone with an empty
+HOME, all ten configurations gave SIGNOFF OPEN on the mutant row alone, release 1.3's revision B with
+25 of 30 this time, and every figure equalled its record. The same command ran the project's checks
+of every layout. They all pass but release 2.0's spare pin access: 268 (A) and 233 (B) spare pins
+that a Via1 on the pin cannot reach stand in `signoff/pending`, so the command ended with status 2
+(`runs/r20_speed_grade_signoff.rst`). A scratch build that kept other nets' Metal2 off the spare pins
+while routing reached all but 8 of B's pins (run 65); it is not in release 2.0's layouts.
 
 The 1.4 columns come from the whole sign-off of run 40 at commit 5717a04, on a clean clone with an
 empty HOME and the locked limits beside it (`runs/signoff.csv`), and from the project's checks of run
-39 at commit c03e3aa. The 2.0 columns come from the release 2.0 runs of run 61 at commit 4c8dde3, a
-`make signoff` with `--record` on a clean clone with an empty HOME and the locked limits beside it,
-from the kit's extra DRC rules on its GDS (runs 62 and 63), and from the project's checks of run 60, whose layouts run 61
-rebuilt DEF for DEF (`runs/r20_speed_grade_signoff.rst`). The runs, commits, full tables and gaps of
+39 at commit c03e3aa. The 2.0 columns come from run 64 at commit cbfabae, a `make signoff` with
+`--record` on a clean clone with an empty HOME and the locked limits beside it, which gave the figures
+of run 61 (commit 4c8dde3) and the project's checks of run 60 again on the same layouts, DEF for DEF,
+and from the kit's extra DRC rules on run 61's GDS (runs 62 and 63)
+(`runs/r20_speed_grade_signoff.rst`). The runs, commits, full tables and gaps of
 every release are in `doc/releases.rst`, and chip integration reads `doc/integration.rst`.
 
 ## Releases
 
-- 2.0, RTL frozen at commit 945588b, layouts and sign-off at commit 4c8dde3: the 160 MHz grade on
-  release 1.4's outlines and pins (runs 43 to 63).
+- 2.0, RTL frozen at commit 945588b, layouts at commit 4c8dde3, one-command sign-off at commit
+  cbfabae: the 160 MHz grade on release 1.4's outlines and pins (runs 43 to 65).
 - 1.4, commit 5717a04: a mask-failed flag in bit 21 of the status word, made in metal alone.
 - 1.3, commit 2bbbb1d: spare-cell groups on release 1.2's layouts, the same function.
 - 1.2, commit 76fe4df: functional ECO, a mask region fails when its peak reaches its limit.
@@ -93,8 +94,9 @@ On a clean clone with an empty HOME:
     make GRADE=160 grade-project-checks   # the project's checks on both release 2.0 layouts
     make GRADE=160 grade-handoff      # release 2.0's views, checked, and their pins against release 1.4's
 
-`make signoff` needs room under `build/`: run 61's clone grew to 32 GB before its disk filled, so
-allow at least 40 GB. `SIGNOFF_SIDE_BY_SIDE=N` runs N sign-off runs at a time with `SIGNOFF_CORES` threads each, and
+`make signoff` needs room under `build/`: run 64's clone grew to 41 GB (run 61's stopped when its
+disk filled), so allow at least 50 GB. Two runs side by side with seven threads each took just under
+three hours. `SIGNOFF_SIDE_BY_SIDE=N` runs N sign-off runs at a time with `SIGNOFF_CORES` threads each, and
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the same runs. Build results go to `build/`,
 which each checkout creates afresh.
 
