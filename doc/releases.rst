@@ -47,7 +47,7 @@ cbfabae, rebuilt every release's layouts equal to those of record, judged all te
 with the same figures and ran every project check, and ended with status 2 on the spare pin access
 alone. The first layouts (runs 53 and 55, commits 9ea5301 and 2666939) missed two
 SRAM leads and the spare coverage of A. Runs 43 to 48 (placement) are recorded in
-``runs/r19_speed_grade_placement.rst`` and runs 49 to 65 (clock tree, routing, sign-off) in
+``runs/r19_speed_grade_placement.rst`` and runs 49 to 66 (clock tree, routing, sign-off) in
 ``runs/r20_speed_grade_signoff.rst``.
 
 .. list-table:: Routed and signed off, runs 60 to 64

@@ -1,4 +1,4 @@
-Release 2.0: clock tree, routing and sign-off at 160 MHz (runs 49 to 65)
+Release 2.0: clock tree, routing and sign-off at 160 MHz (runs 49 to 66)
 ========================================================================
 
 Release 2.0's RTL is frozen at commit 945588b, the last of its three patches; every run here builds
@@ -829,10 +829,22 @@ all passed, and the SRAM lead check's failing case failed as it must. The last l
    FAIL spare pin access: 233 of 3127 spare pins unreachable, in 53 of 53 groups
    release 2.0 project checks failed: spare-access-a spare-access-b
 
+Release bars on release 2.0 (run 66)
+------------------------------------
+
+``make release`` with ``RELEASE_CONFIGS`` of each release 2.0 configuration and seven threads ran the
+release bars on run 64's layouts in its clone at commit cbfabae, the two side by side, from 20:53 to
+21:19. Both gave **SIGNOFF FAIL** with 29 checks passed and the mutant score failed alone, since a
+release allows no open item. The command left out the kit's extra DRC rules for a release of over
+10,000 cells (runs 62 and 63 ran them), and every other figure equals run 64's::
+
+   SIGNOFF FAIL bulldog_a_160 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL bulldog_b_160 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
 What was not run
 ----------------
 
 - ``make signoff`` over all five releases as one command ended with status 2 in run 64, on the spare
   pin access alone (run 61 had stopped when the disk filled).
-- The release bars (``--release``) were not run; with the mutant rows open they fail.
+- The release bars (``--release``) ran on release 2.0 alone (run 66), where they fail on the mutant score.
 - The SRAMs are black boxes in DRC and LVS, and density was not checked.

@@ -627,7 +627,7 @@ over the adjusted capacity at placement, and their area the cell area before rep
 Runs 44 to 46 each place one patch on release 1.4's copy in a folder of its own, and their cell count
 is that copy's. Run 48 was not taken.
 
-Runs 49 to 65 are release 2.0's clock tree, routing and sign-off (r20). Run 49 rebuilt releases 1.1
+Runs 49 to 66 are release 2.0's clock tree, routing and sign-off (r20). Run 49 rebuilt releases 1.1
 to 1.4 on a clean clone and found all eight final DEFs equal to those of record. Runs 50 and 53 give
 the flow's own figures after its final stage, and their overflow the tracks over the adjusted capacity
 at global route, all with free tracks. Run 51 (a first sign-off of A, not recorded), run 52 (scratch
@@ -643,4 +643,5 @@ extra DRC rules on run 61's release 2.0 GDS) have no row of their own. Run 64 is
 on a clean clone at commit cbfabae, two runs at a time, which judged all ten configurations and ran
 every project check, and ended with status 2 on the spare pin access alone; its rows here are release
 2.0's, and all ten verdicts are in r20. Run 65 (a scratch study of Metal2 blocks at the spare pins,
-not taken) has no row.
+not taken) and run 66 (the release bars on release 2.0, which fail on the mutant score alone) have no
+row.

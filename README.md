@@ -55,7 +55,8 @@ HOME, all ten configurations gave SIGNOFF OPEN on the mutant row alone, release 
 of every layout. They all pass but release 2.0's spare pin access: 268 (A) and 233 (B) spare pins
 that a Via1 on the pin cannot reach stand in `signoff/pending`, so the command ended with status 2
 (`runs/r20_speed_grade_signoff.rst`). A scratch build that kept other nets' Metal2 off the spare pins
-while routing reached all but 8 of B's pins (run 65); it is not in release 2.0's layouts.
+while routing reached all but 8 of B's pins (run 65); it is not in release 2.0's layouts. The release
+bars (`make release`, run 66) fail both release 2.0 configurations on the mutant score alone.
 
 The 1.4 columns come from the whole sign-off of run 40 at commit 5717a04, on a clean clone with an
 empty HOME and the locked limits beside it (`runs/signoff.csv`), and from the project's checks of run
@@ -69,7 +70,7 @@ every release are in `doc/releases.rst`, and chip integration reads `doc/integra
 ## Releases
 
 - 2.0, RTL frozen at commit 945588b, layouts at commit 4c8dde3, one-command sign-off at commit
-  cbfabae: the 160 MHz grade on release 1.4's outlines and pins (runs 43 to 65).
+  cbfabae: the 160 MHz grade on release 1.4's outlines and pins (runs 43 to 66).
 - 1.4, commit 5717a04: a mask-failed flag in bit 21 of the status word, made in metal alone.
 - 1.3, commit 2bbbb1d: spare-cell groups on release 1.2's layouts, the same function.
 - 1.2, commit 76fe4df: functional ECO, a mask region fails when its peak reaches its limit.
