@@ -6,7 +6,8 @@ Bulldog-ACP takes complex samples from the down-converter on the west edge, filt
 tuned segments into a 1,024-point trace, and after each sweep reads the trace out with noise-floor
 correction, channel powers and emission-mask results on the east edge. This document gives what is
 seen at the ports and in the configuration registers, to the bit and to the cycle where the design
-fixes it. Internal structure is in the design plan.
+fixes it. A count of cycles to an output ends at the edge at which the receiver first samples that
+output. Internal structure is in the design plan.
 
 Every input is sampled on the rising edge of ``clk`` and every output changes just after it. A word
 "at edge *t*" is one whose pins are sampled at rising edge *t*.
@@ -163,7 +164,8 @@ A rising edge of ``swp_trigger`` in idle starts a sweep. In a sweep, a segment m
 segment table entry that the following samples belong to. Samples are taken when ``swp_gate`` is high
 at the sample's edge, and only after the sweep's first segment marker. Other samples are dropped
 without an error. The sweep marker ends the sweep. The block then drains, reads out, and returns to
-idle.
+idle. A west word or trigger sampled at the edge after which the status word appears on the east
+pins is taken in idle.
 
 A rising edge of ``swp_trigger`` is an edge at which it is high after being low at the edge before.
 It acts before a west word at the same edge, so in idle that word already belongs to the new sweep.
@@ -190,12 +192,12 @@ of 256 tokens from count 0 to 255 is a frame. The count is the token's branch.
 - The sweep marker closes an open frame with pad tokens. That padded frame is a warm-up frame. The
   block then makes exactly 512 flush tokens, so that every counter is again at 0 when the next sweep
   starts. The two frames of flush tokens are flush frames. The first pad or flush token is taken
-  3 cycles after the sweep marker's edge and the others follow every two cycles. The readout starts
-  64 cycles after the last flush token.
+  1 cycle after the sweep marker's edge and the others follow every two cycles. The readout starts
+  66 cycles after the last flush token.
 - A segment with fewer than four full frames, counting only frames whose first token is taken
   after its marker, sets ``swp_overrun`` at the next marker or at the sweep marker. Such a segment
-  has no stitched frame. If it also holds fewer than two full frames, the last stitched frames of the
-  segment before it may be scaled with the parameters of the segment after it.
+  has no stitched frame. If it also holds fewer than two full frames, the bins of the last stitched
+  frames of the segment before it may take any of their parameters from the segment after it.
 
 Warm-up frames leave on the east port with the warm-up flag and are never stitched. Flush frames
 never leave and are never stitched. Every other frame is stitched.
@@ -320,7 +322,8 @@ East words
      - [15:0] value, [27:16] address, [31:28] space, [47:32] zero
    * - 5
      - status
-     - [15:0] sweep count, [16] ``swp_overrun``, [20:17] passes *N*, [21] mask failed, [47:22] zero
+     - [15:0] sweep count, [16] ``swp_overrun`` as the pin stood 2 cycles earlier, [20:17] passes
+       *N*, [21] mask failed, [47:22] zero
 
 The frame number counts frames from reset, flush frames included, modulo 8.
 
@@ -337,9 +340,9 @@ takes 512 cycles.
 Readout words
 ~~~~~~~~~~~~~
 
-Each pass gives, in this order and one word a cycle: the trace points 0 to 1023 (pass 0 only, when
-OUTPUTS bit 1 is set), the channel powers of the pass's channels in channel order, and in pass 0 the
-mask result of every enabled region in region order. After the last pass one status word follows.
+Each pass gives, in this order, at most one word a cycle: the trace points 0 to 1023 (pass 0 only,
+when OUTPUTS bit 1 is set), the channel powers of the pass's channels in channel order, and in pass 0
+the mask result of every enabled region in region order. After the last pass one status word follows.
 Its bit 21 is 1 when a mask result of this readout has its fail bit set, and 0 otherwise, so it reads
 0 when no region is enabled. It is cleared when the readout begins, and a status word that follows
 the last mask result in the next cycle includes that result.
@@ -350,9 +353,11 @@ Read-back words
 ~~~~~~~~~~~~~~~
 
 A read-back request (space 8) gives one read-back word with the register's value at the time of the
-request. The word leaves the east pins 4 cycles after the request's edge, or 5 if a bin-power word
+request. The word leaves the east pins 5 cycles after the request's edge, or 6 if a bin-power word
 leaves in that cycle. Registers read back only their field bits, the other bits as 0. CHANNELS reads
-back as written, and the limit of 12 applies only where it is used.
+back as written, and the limit of 12 applies only where it is used. Bit 3 of a STATUS read-back
+includes every event up to and including the request's edge, so it can be set while ``swp_overrun``
+sampled at that edge is still low.
 
 Configuration
 -------------
@@ -479,8 +484,9 @@ accepted in every state. Space 8 is accepted in idle and sweep only, and is othe
 names no register is ignored (space 6 from 1,024 up, space 7 from 1,024 up). Read-back of such an
 address, and of spaces 6 to 15, gives the value 0.
 
-``swp_overrun`` rises 2 cycles after the edge of the word or trigger that sets it. An event that sets
-it at the same edge as a CLEAR write wins, and the flag stays set.
+``swp_overrun`` rises 3 cycles after the edge of the word or trigger that sets it, and falls the same
+number of cycles after the edge of a CLEAR write. An event that sets it at the same edge as a CLEAR
+write wins, and the flag stays set.
 
 Order and conflicts
 -------------------
@@ -505,8 +511,8 @@ Order and conflicts
    * - coefficient write in a segment
      - applies to every sample after the write; earlier samples in the history keep their values
    * - coefficient write in drain
-     - applies to the pad and flush tokens taken after it lands, so the padded frame's bin powers
-       depend on the cycle of the write; the next sweep is not affected
+     - applies to the pad and flush tokens taken after the write's edge, so the padded frame's bin
+       powers depend on the cycle of the write; the next sweep is not affected
    * - trigger and west word at one edge
      - the trigger acts first
    * - noise floor, taper, channel, RRC, mask or control write outside idle

@@ -176,8 +176,9 @@ Retrace gap
 -----------
 
 The next sweep's trigger must wait for drain and readout. The drain is at most 255 pad tokens and
-512 flush tokens, one every two cycles, plus the fixed wait before the readout, so at most
-1,534 + the wait cycles after the sweep marker. Each readout pass takes at most 1,100 cycles, and
+512 flush tokens, one every two cycles from 1 cycle after the sweep marker, so the last token comes
+at most 1,533 cycles after the marker. The readout starts 66 cycles after the last flush token, at
+most 1,599 cycles after the sweep marker. Each readout pass takes at most 1,100 cycles, and
 *N* = max(1, ceil(channels / LANES)) passes run. The integration notes give the gap for each channel
 count.
 
@@ -613,8 +614,8 @@ reads, so placement alone understates these paths by the clock tree and extracti
 RTL changes are pipelining, the bank loop's cadence and arithmetic structure only, and each names
 the placed path that called for it. A register may be added only where the interface specification
 bounds a count rather than fixing it, which is the frame latency and the length of a readout pass.
-Every other count there stays exact: the read-back word 4 cycles after its request, ``swp_overrun``
-2 cycles after its cause, the first pad token 3 cycles after the sweep marker, the readout 64 cycles
+Every other count there stays exact: the read-back word 5 cycles after its request, ``swp_overrun``
+3 cycles after its cause, the first pad token 1 cycle after the sweep marker, the readout 66 cycles
 after the last flush token, the first accepted word at *R* + 264, and a bin forwarded to a point
 updated two cycles earlier. Paths inside those counts are shortened in their logic.
 
@@ -828,7 +829,7 @@ Frame latency and readout pass
 The interface specification bounds two counts rather than fixing them. Each register that the grade
 adds between the west pins and bin 0 adds a cycle to the frame latency, and each in the readout
 engine's path adds one to a pass. The frame latency must still be the same for every frame. The
-bench measures all three figures on release 2.0's copy in every run.
+bench measures these figures on release 2.0's copy in every run.
 
 .. list-table::
    :header-rows: 1
@@ -844,11 +845,16 @@ bench measures all three figures on release 2.0's copy in every run.
      - 31
      - 40
      - ``bench_frame_latency``
-   * - readout pass (cycles)
+   * - readout pass, sustained workload (cycles)
      - 1,035
      - 1,034
      - 1,100
      - ``bench_readout_cycles``
+   * - longest readout pass, with the trace, two channels and eight regions (cycles)
+     - 1,039
+     - 1,038
+     - 1,100
+     - longest pass of the ``multipass`` run
    * - frame at full input rate (cycles)
      - 512
      - 512

@@ -31,9 +31,10 @@ Release 2.0 is the 160 MHz speed grade, with ``clk`` at 6.25 ns. It keeps releas
 pins. Its sources are release 1.4's copy with three patches (``grade/*.patch``). The trace-bank loop
 runs on the stitch's even-cycle cadence with two-cycle paths, which ``make GRADE=160 grade-proof``
 proves. The readout and configuration paths are shortened. The enables of the filter, FFT and
-reorder SRAMs and of every clock gate come from registers. The readout pass became 1,034 cycles
-(1,035 before), since trace words start a cycle later, and the frame latency stayed 31 cycles. The
-spare groups of release 1.3 are placed with the cells, before the clock tree.
+reorder SRAMs and of every clock gate come from registers. Trace words start a cycle later, so the
+sustained workload's readout pass became 1,034 cycles (1,035 before) and the longest pass, with the
+trace, two channels and eight regions, 1,038 cycles (1,039 before). The frame latency stayed 31
+cycles. The spare groups of release 1.3 are placed with the cells, before the clock tree.
 
 ``make GRADE=160 grade-src`` writes the sources whole to ``build/grade/src``, and
 ``make GRADE=160 REV=a gds`` (and ``REV=b``) takes them to GDS in ``build/grade/flow``. The RTL is
@@ -160,7 +161,7 @@ worst slack of at least -0.31 ns, about 5% of the period, in both revisions.
      - 63,829, 9,514
      - same netlist
      - synthesis
-   * - frame latency, throughput, readout pass
+   * - frame latency, throughput, readout pass of the sustained workload
      - 40, 512, about 1,100 cycles
      - 31, 512, 1,034
      - 31, 512, 1,034
@@ -553,7 +554,7 @@ RELEASE_CONFIGS="bulldog_a_eco bulldog_b_eco"``).
      - **25 of 30, open** / 16 of 20
      - **25 of 30, open** / 17 of 20
      - sign-off ``mutants``
-   * - frame latency, throughput, readout pass
+   * - frame latency, throughput, readout pass of the sustained workload
      - 40, 512, about 1,100 cycles
      - 31, 512, 1,035
      - 31, 512, 1,035
@@ -601,7 +602,7 @@ runs and release runs are in ``runs/r15_release_1_1.rst``.
      - 512
      - 512
      - ``bench_frame_cycles``
-   * - readout pass
+   * - readout pass, sustained workload
      - about 1,100 cycles
      - 1,035
      - 1,035

@@ -24,7 +24,8 @@ The table gives the newest release of each grade in both revisions.
 |---|---|---|---|---|---|---|
 | frame latency, last sample to bin 0 | at most 40 cycles, fixed | 31 | 31 | 31 | 31 | `bench_frame_latency`, runs 40 and 64 |
 | throughput | one frame every 512 cycles | 512 | 512 | 512 | 512 | `bench_frame_cycles`, runs 40 and 64 |
-| readout pass | about 1,100 cycles | 1,035 | 1,035 | 1,034 | 1,034 | `bench_readout_cycles`, runs 40 and 64 |
+| readout pass, sustained workload | about 1,100 cycles | 1,035 | 1,035 | 1,034 | 1,034 | `bench_readout_cycles`, runs 40 and 64 |
+| longest readout pass, with the trace, two channels and eight regions | at most 1,100 cycles | 1,039 | 1,039 | 1,038 | 1,038 | the bench's `multipass` run |
 | clock period, `clk` | 140 or 160 MHz | 7.142 ns | 7.142 ns | 6.25 ns | 6.25 ns | the SDC of each grade |
 | setup, slow corner, 0.21 ns, 5% OCV (worst mode) | at least 0 | +0.371 ns | +0.209 ns | +0.299 ns | +0.289 ns | sign-off `slack`, runs 40 and 64 |
 | hold, fast corner (worst corner) | at least 0 | +0.104 ns | +0.096 ns | +0.104 ns | +0.111 ns | sign-off `slack`, runs 40 and 64 |
