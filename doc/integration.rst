@@ -47,14 +47,14 @@ Outlines
    * - A
      - 2,509.92
      - 1,254.96
-     - 332 row heights of 3.78 um
+     - 332 row heights of 3.78 um, 3,149,849 um² (3.150 mm²)
    * - B
      - 2,509.92
-     - 1,168.02
-     - 309 row heights, 86.94 um lower than A
+     - 1,164.24
+     - 308 row heights, 90.72 um lower than A, 2,922,149 um² (2.922 mm²)
 
 Both outlines have their origin at the lower left corner. Revision B keeps A's west, east and south
-edges, and its north edge lies 86.94 um lower.
+edges, and its north edge lies 90.72 um lower.
 
 Pins
 ~~~~
@@ -69,19 +69,24 @@ end of these notes.
 Strip for the IQ capture controller
 -----------------------------------
 
-Revision B gives the IQ capture controller a strip of the full width of 2,509.92 um and 86.94 um
-high. Its height is A's height less B's, which is 23 rows of 3.78 um or 6.9% of A's height. The
-strip lies between y = 1,168.02 and 1,254.96 um in revision A's frame.
+Revision B gives the IQ capture controller a strip of the full width of 2,509.92 um and 90.72 um
+high. Its height is A's height less B's, which is 24 rows of 3.78 um or 7.23% of A's height. The
+strip lies between y = 1,164.24 and 1,254.96 um in revision A's frame.
+
+The strip is the smallest whole number of rows that gives the controller at least 7% of A's height
+(87.85 um, or 23.24 rows). In releases up to 1.4 and 2.0 it was 23 rows (86.94 um, 6.93%), so
+revision B's north edge and north pins lie 3.78 um lower from releases 1.5 and 2.1 on. The north pins
+keep their x coordinates, order, pitch and layer, and every other pin is unchanged.
 
 The controller's owner should check these points in ``bulldog_acp_b.lef``:
 
-- The outline (SIZE) is 2,509.92 x 1,168.02 um, and no pin, strap or obstruction reaches above
-  y = 1,168.02 um.
+- The outline (SIZE) is 2,509.92 x 1,164.24 um, and no pin, strap or obstruction reaches above
+  y = 1,164.24 um.
 - The north pins are on Metal2 at the north edge, in the order and at the x coordinates of the
   table, the same as in revision A.
 - Obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip may route over the
   block only on TopMetal2, which carries no shape of the block.
-- The TopMetal1 supply straps run upright and end at y = 1,157.31 um (VDD) and 1,156.90 um (VSS),
+- The TopMetal1 supply straps run upright and end at y = 1,153.12 um (VDD) and 1,153.53 um (VSS),
   inside the outline.
 
 Revision B's LEF of release 1.1 differs from that of release 1.0 only in the antenna figures of its
@@ -187,11 +192,13 @@ Release 2.0 at 160 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 runs ``clk`` at 6.25 ns and drops in for release 1.4: every pin of each revision keeps
-release 1.4's place, layer and size, and the outlines are the same (``make GRADE=160 grade-handoff``
-compares each LEF with release 1.4's pin table). The port budgets are the same in ns, so the
-neighbours see the same input and output windows within a shorter cycle. What changes for the chip
-is the clock: its period, and the block's insertion delay, which the chip tree must again deliver
-ahead of the neighbours' registers.
+release 1.4's place, layer and size, and the outlines are the same. With the strip rounded up to 24
+rows, revision B's outline and north pins lie 3.78 um lower than in both releases, and every other
+pin keeps its place. ``make GRADE=160 grade-handoff`` compares each LEF with release 1.4's pin table
+and accepts that shift of B's north edge and no other difference. The port budgets are the same in
+ns, so the neighbours see the same input and output windows within a shorter cycle. What changes for
+the chip is the clock: its period, and the block's insertion delay, which the chip tree must again
+deliver ahead of the neighbours' registers.
 
 .. list-table::
    :header-rows: 1

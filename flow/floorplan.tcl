@@ -53,7 +53,9 @@ if {[info exists die_size]} {
   set die_width [expr {round($aspect * $full_height * 200) / 200.0}]
 }
 set core_sites [expr {int(($die_width - 2 * $margin_x) / $site_width)}]
-set cut_rows [expr {round($north_cut * $full_height / $row_height)}]
+# The north neighbour is owed at least its share of the height, so the cut is rounded up to whole rows.
+# The small offset keeps a share that falls exactly on a row from taking one more.
+set cut_rows [expr {int(ceil($north_cut * $full_height / $row_height - 1e-6))}]
 set die_height [expr {$full_height - $cut_rows * $row_height}]
 set core_box [list $margin_x $margin_y [expr {$margin_x + $core_sites * $site_width}] [expr {$die_height - $margin_y}]]
 lassign $core_box core_lx core_ly core_ux core_uy
@@ -63,6 +65,8 @@ puts [format "report: cell area %.1f um2, of which %.1f um2 from scan flops" $ce
 puts [format "report: macro area %.1f um2 in %d macros" $macro_area $macro_count]
 puts [format "report: revision A die %.3f x %.3f um" $die_width $full_height]
 puts [format "report: die %.3f x %.3f um, %d rows cut from the north" $die_width $die_height $cut_rows]
+puts [format "report: north strip %.2f um, %.2f %% of the revision A height" \
+  [expr {$cut_rows * $row_height}] [expr {100 * $cut_rows * $row_height / $full_height}]]
 puts [format "report: core %.3f x %.3f um" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 puts [format "report: utilization %.2f %%" [expr {100 * $cell_area / ($core_area - $macro_area)}]]
 
