@@ -1,28 +1,33 @@
 include tools/tools.mk
 include scripts/checks.mk
 include grade/source.mk
+include eco/source.mk
+include eco/metal_source.mk
+include fix/source.mk
 
 TOP      := bulldog_acp
 REV      ?= a
-RTL      ?= $(sort $(wildcard rtl/*.v))
-BUILD    := build/flow
-# GRADE=160 builds release 2.0, the 160 MHz speed grade, from its own sources and into a folder of its own.
+# The speed grade picks the release: 140 MHz is release 1.5, and 160 MHz is release 2.1.
 GRADE    ?= 140
 ifeq ($(GRADE),160)
-BUILD    := $(GRADE_DIR)/flow
-RTL      := $(addprefix $(GRADE_SRC)/,$(SOURCE_RTL))
-GRADE_SUFFIX := _160
-SOURCES_BUILT := $(GRADE_SRC)/design.json
 export SPEED_GRADE := 160
 endif
+GRADE_SUFFIX  := _$(GRADE)
+# Sign-off's configurations: bulldog_a and bulldog_b at 140 MHz, bulldog_a_160 and bulldog_b_160 at 160 MHz
+CONFIG_SUFFIX := $(if $(filter 160,$(GRADE)),_160)
+GRADE_DIR     := $(RELEASE_$(GRADE))
+GRADE_SRC     := $(GRADE_DIR)/src
+RTL           := $(addprefix $(GRADE_SRC)/,$(SOURCE_RTL))
+SOURCES_BUILT := $(GRADE_SRC)/design.json
+BUILD    := $(GRADE_DIR)/flow
 SYN      := $(BUILD)/synth
 NETLIST  := $(SYN)/$(TOP).v
 FLOW_SDC := sdc/flow.sdc
 STAGES   := floorplan scan_swap power_grid global_place scan_stitch detail_place
 LAYOUT   := $(BUILD)/$(REV)
 SETTINGS := flow/settings_$(REV)$(GRADE_SUFFIX).tcl
-COMMON   := flow/open.tcl flow/settings_a.tcl $(SETTINGS) $(FLOW_SDC) tools/tools.mk tools/layout_hooks.tcl \
-            $(if $(GRADE_SUFFIX),flow/settings_b.tcl flow/settings$(GRADE_SUFFIX).tcl sdc/bank_loop.sdc)
+COMMON   := flow/open.tcl flow/settings_a.tcl flow/settings_b.tcl flow/settings_release.tcl $(SETTINGS) $(FLOW_SDC) \
+            sdc/bank_loop.sdc tools/tools.mk tools/layout_hooks.tcl
 # Revision B is stitched in the chain order of revision A, so that both share one scan netlist.
 SCAN_ORDER := $(if $(filter b,$(REV)),$(BUILD)/a/scan_stitch.chains)
 # The placed layout before any repair, whose cells set the utilization: B is stitched before it is placed.
@@ -31,7 +36,7 @@ UNREPAIRED := $(LAYOUT)/$(if $(filter b,$(REV)),global_place,scan_stitch).def
 export SETTINGS
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: FORCE path-classes signoff record release eco-function-check handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check grade-function-check early-a early-b check-floorplan-a check-floorplan-b
+.PHONY: FORCE path-classes signoff record release handoff handoff-rev ci synth unit-counts $(STAGES) place picture routed-picture ci-flow ci-checks equiv check-floorplan test-check-floorplan model-check function-check grade-function-check early-a early-b check-floorplan-a check-floorplan-b
 FORCE:
 
 # SYNTHESIS
@@ -169,7 +174,7 @@ $(HANDOFF)/func_views.sdc: sdc/func.sdc
 	@mkdir -p $(HANDOFF)
 	@grep -v "set_driving_cell" $< > $@
 
-# The layout that the views are written from: the routed layout, or the functional ECO's.
+# The layout that the views are written from
 VIEW_LAYOUT ?= $(LAYOUT)
 
 handoff-corner-%: $(VIEW_LAYOUT)/final.odb $(HANDOFF)/func_views.sdc
@@ -197,54 +202,40 @@ CI_CHECKS     := lock,design,bench,coverage,mutants
 model-check:
 	@$(PYTHON) -m unittest discover -s model
 
-function-check:
+function-check: $(RELEASE_140)/src/design.json
 	@$(SIGNOFF) run signoff/bulldog_a.toml -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_function
 
 early-a early-b: early-%:
 	@$(MAKE) --no-print-directory REV=$* $(PLACED_STAGE)
-	@$(SIGNOFF) run signoff/bulldog_$*$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/$(PLACED_STAGE).def \
+	@$(SIGNOFF) run signoff/bulldog_$*$(CONFIG_SUFFIX).toml -j $(SIGNOFF_CORES) --early $(BUILD)/$*/$(PLACED_STAGE).def \
 	  --out $(SIGNOFF_OUT)/ci_early_$*$(GRADE_SUFFIX)
 
-# Release 2.0's sources through the design and bench checks of both revisions' configurations
+# The release's sources through the design and bench checks of both revisions' configurations
 grade-function-check: $(GRADE_SRC)/design.json
-	@for config in bulldog_a_160 bulldog_b_160; do \
+	@for config in bulldog_a$(CONFIG_SUFFIX) bulldog_b$(CONFIG_SUFFIX); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_$$config || exit 1; \
 	done
 
 # WHOLE SIGN-OFF
-# Release 2.0's revisions to GDS with the bank loop's proof, both revisions of release 1.1, then on each routed database the functional ECO of release 1.2,
-# the spare cells of release 1.3 and the metal-only change of release 1.4, each with its proofs and
-# failing cases, and the comparison of release 1.3's masks with release 1.4's. The sign-off command then
-# runs on all ten layouts, SIGNOFF_SIDE_BY_SIDE configurations at a time with SIGNOFF_CORES threads
-# each, every run in its own folder with its log beside it, and the project's own checks follow on all
-# layouts. Every step runs, and the target fails if any of them failed. make record runs the same
-# configurations one at a time with --record, which renews runs/signoff.csv.
-# The newest release comes first, so that a run stopped part way has judged it. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv from the same runs; side by side, each run writes its row as it ends.
-SIGNOFF_CONFIGS      := bulldog_a_160 bulldog_b_160 bulldog_a_metal bulldog_b_metal bulldog_a_spare bulldog_b_spare bulldog_a_eco bulldog_b_eco \
-                        bulldog_a bulldog_b
+# Both releases to GDS, with the bank loop's proof of release 2.1 and its failing case, then the
+# sign-off command on all four layouts, SIGNOFF_SIDE_BY_SIDE configurations at a time with
+# SIGNOFF_CORES threads each, every run in its own folder with its log beside it, and the project's own
+# checks of both releases. Every step runs, and the target fails if any of them failed. The 160 MHz
+# release comes first. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs; side by side,
+# each run writes its row as it ends. make record runs the same configurations one at a time with --record.
+SIGNOFF_CONFIGS      := bulldog_a_160 bulldog_b_160 bulldog_a bulldog_b
 SIGNOFF_SIDE_BY_SIDE ?= 1
 SIGNOFF_FLAGS        ?=
 
 signoff:
-	@$(MAKE) --no-print-directory GRADE=160 REV=a route
-	@$(MAKE) --no-print-directory GRADE=160 REV=b route
-	@$(MAKE) --no-print-directory REV=a route
-	@$(MAKE) --no-print-directory REV=b route
 	@status=0; \
+	for grade in 160 140; do \
+	  for rev in a b; do \
+	    $(MAKE) --no-print-directory GRADE=$$grade REV=$$rev route || status=1; \
+	  done; \
+	done; \
 	$(MAKE) --no-print-directory GRADE=160 grade-proof || status=1; \
 	$(MAKE) --no-print-directory GRADE=160 test-grade-proof || status=1; \
-	$(MAKE) --no-print-directory eco-layout-a eco-layout-b || status=1; \
-	$(MAKE) --no-print-directory eco-proof-a eco-proof-b || status=1; \
-	$(MAKE) --no-print-directory REV=a test-eco-proof || status=1; \
-	$(MAKE) --no-print-directory spare-layout-a spare-layout-b || status=1; \
-	$(MAKE) --no-print-directory spare-proof-a spare-proof-b || status=1; \
-	$(MAKE) --no-print-directory REV=a test-spare-proof || status=1; \
-	$(MAKE) --no-print-directory metal-layout-a metal-layout-b || status=1; \
-	$(MAKE) --no-print-directory metal-proof-a metal-proof-b || status=1; \
-	$(MAKE) --no-print-directory REV=a test-metal-proof || status=1; \
-	$(MAKE) --no-print-directory REV=a compare-layers || status=1; \
-	$(MAKE) --no-print-directory REV=b compare-layers || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_SIDE_BY_SIDE) -I CONFIG sh -c \
 	  '$(SIGNOFF) run signoff/CONFIG.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/CONFIG.log 2>&1; tail -1 $(SIGNOFF_OUT)/CONFIG.log' \
@@ -252,12 +243,10 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  tail -1 $(SIGNOFF_OUT)/$$config.log | grep -qE "^SIGNOFF (PASS|OPEN)" || status=1; \
 	done; \
-	$(MAKE) --no-print-directory project-checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory eco-project-checks || status=1; \
-	$(MAKE) --no-print-directory spare-project-checks || status=1; \
-	$(MAKE) --no-print-directory metal-project-checks || status=1; \
-	$(MAKE) --no-print-directory GRADE=160 grade-project-checks || status=1; \
-	$(MAKE) --no-print-directory GRADE=160 REV=a test-macro-lead || status=1; \
+	for grade in 160 140; do \
+	  $(MAKE) --no-print-directory GRADE=$$grade grade-project-checks || status=1; \
+	  $(MAKE) --no-print-directory GRADE=$$grade REV=a test-macro-lead || status=1; \
+	done; \
 	exit $$status
 
 record:
@@ -268,8 +257,8 @@ record:
 	exit $$status
 
 # RELEASE
-# The release bars on the layouts of record, each run in a folder of its own: release 1.1 with
-# RELEASE_CONFIGS="bulldog_a bulldog_b", release 1.2 with the two ECO configurations, and so on.
+# The release bars on the layouts of record, each run in a folder of its own: release 1.5 with
+# RELEASE_CONFIGS="bulldog_a bulldog_b", release 2.1 with the two 160 MHz configurations.
 RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
 
 release:
@@ -279,24 +268,14 @@ release:
 	done; \
 	exit $$status
 
-# The patched copies through the design and bench checks of every later release's configurations:
-# release 1.2's copy serves releases 1.2 and 1.3, and release 1.4 has its own.
-FUNCTION_CONFIGS := bulldog_a_eco bulldog_b_eco bulldog_a_spare bulldog_b_spare bulldog_a_metal bulldog_b_metal
-
-eco-function-check: eco-src metal-src
-	@for config in $(FUNCTION_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
-	    --out $(SIGNOFF_OUT)/ci_$$config || exit 1; \
-	done
-
 # CI
-# The layout steps run on the line under work, release 2.0 (GRADE=160); releases 1.1 to 1.4 keep their
-# function checks.
-CI_STEPS := model-check function-check eco-function-check test-check-floorplan test-compare-layers \
-            test-spare-coverage test-project-checks test-check-views
+# Both releases take the same steps. The new bench case must fail on the RTL of releases 1.4 and 2.0.
+CI_STEPS := release-model-check function-check fix-bench-frozen test-check-floorplan test-spare-coverage test-project-checks \
+            test-check-views
 GRADE_CI_STEPS := grade-function-check ci-flow grade-floorplan-a grade-floorplan-b early-a early-b grade-scan-shift-a \
-                  grade-scan-shift-b reset-x compare-pins release-pins test-release-pins grade-proof test-grade-proof \
-                  test-grade-utilization test-spare-access test-spare-top-up
+                  grade-scan-shift-b reset-x compare-pins release-pins test-release-pins test-grade-utilization \
+                  test-spare-access test-spare-top-up
+CI_GRADES := 160 140
 
 scan-shift-a scan-shift-b: scan-shift-%:
 	@$(MAKE) --no-print-directory REV=$* scan-shift
@@ -309,11 +288,19 @@ ci:
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
 	done
-	@for step in $(GRADE_CI_STEPS); do \
-	  echo "== $$step, release 2.0"; \
-	  $(MAKE) --no-print-directory GRADE=160 $$step || { echo "ci: $$step of release 2.0 failed"; exit 1; }; \
+	@for grade in $(CI_GRADES); do \
+	  for step in $(GRADE_CI_STEPS); do \
+	    echo "== $$step, $$grade MHz"; \
+	    $(MAKE) --no-print-directory GRADE=$$grade $$step || { echo "ci: $$step at $$grade MHz failed"; exit 1; }; \
+	  done; \
+	  if [ $$grade = 160 ]; then \
+	    for step in grade-proof test-grade-proof; do \
+	      echo "== $$step, $$grade MHz"; \
+	      $(MAKE) --no-print-directory GRADE=$$grade $$step || { echo "ci: $$step at $$grade MHz failed"; exit 1; }; \
+	    done; \
+	  fi; \
 	done
-	@echo "ci: $(words $(CI_STEPS) $(GRADE_CI_STEPS)) passed, 0 failed"
+	@echo "ci: $(words $(CI_STEPS)) steps and $(words $(GRADE_CI_STEPS)) for each of $(words $(CI_GRADES)) grades passed, 0 failed"
 
 # CLOCK TREE AND ROUTING
 # These stages time the slow and the fast corner together, so the fast views join their stamps.
@@ -372,13 +359,8 @@ gds: $(LAYOUT)/final.gds
 
 route: gds
 
-# ECO
-include eco/source.mk
-include eco/layout.mk
-include eco/metal_source.mk
-include eco/spare.mk
-include eco/layers.mk
-include eco/metal.mk
+# CHECKS OF THE RELEASES
 include grade/checks.mk
 include grade/proof.mk
 include grade/access.mk
+include fix/bench.mk

@@ -68,9 +68,13 @@ frame's bins nor restarts the FFT. The mixed frame and the three frames after th
 frames, because the filter's three older taps still hold the previous segment's samples. A segment
 must therefore be at least four frames long. Each marker copies its table entry into one of two
 parameter sets, and each frame carries its set, so configuration sent after a segment changes no
-frame in flight. A set is reused only two markers later. The previous segment's last stitched frame
-leaves the stitch within two frames of tokens after the next marker, which a segment of at least
-two frames always allows.
+frame in flight. A set is reused only two markers later. A segment's last stitched frame leaves the
+reorder memory with the tokens of the second frame after it, so when the next segment holds at least
+two full frames, the stitch reads that frame's set for the last time 35 cycles after the following
+marker at the latest. Each marker therefore copies its entry at once but writes the copy into its set
+128 cycles later, long before the segment's own first stitched frame reads the set (2,593 cycles
+after the marker at the earliest). A marker during that wait replaces the waiting copy, since the
+segment that it ends has no full frame and so no stitched frame.
 
 The sweep marker pads an open frame with zero tokens and is followed by exactly 512 flush tokens,
 one every two cycles. The first 256 push the last frame out of the FFT and the next 256 out of the
@@ -232,9 +236,10 @@ flops' extra area, and sizes a core twice as wide as the die is tall so that thi
 
    core area = cell area / 0.49 + macro area = 1.084 / 0.49 + 0.850 = 3.06 mm²
 
-which gives a die of 2,509.9 x 1,255.0 um in revision A (run 4). Revision B gives the top 7% of
-revision A's height (23 rows, 87 um) to the north neighbour, for a die of 2,509.9 x 1,168.0 um and
-54.1% utilization. The requirements expected about 55% from a smaller cell area.
+which gives a die of 2,509.9 x 1,255.0 um in revision A (run 4). Revision B gives the north neighbour
+the fewest whole rows that make at least 7% of revision A's height, 24 rows or 90.72 um (7.23%), for
+a die of 2,509.9 x 1,164.2 um and 54.4% utilization. The requirements expected about 55% from a
+smaller cell area.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +350,7 @@ RTL freeze
 
 The RTL is frozen at commit 549f474: nothing under ``rtl/`` has changed since. From the frozen
 netlist (63,814 cells, 1.084 mm² of cells with scan flops) the utilization definition gives a die of
-2,509.92 x 1,254.96 um (3.150 mm²) in revision A and 2,509.92 x 1,168.02 um (2.932 mm²) in
+2,509.92 x 1,254.96 um (3.150 mm²) in revision A and 2,509.92 x 1,164.24 um (2.922 mm²) in
 revision B. Every later RTL change needs a reason from a report, a review or a failing test.
 
 Functional ECO
@@ -905,14 +910,41 @@ Building release 2.0
 
 Release 2.0 is built as a copy, as releases 1.2 to 1.4 are. Make applies release 1.2's and 1.4's
 patches to the frozen RTL, model, bench and cases, then the grade's patch series (``grade/*.patch``,
-in the order that ``grade/source.mk`` lists) into ``build/grade/src``. The copy's design description
-names those sources and the 6.25 ns clock. Releases 1.1 to 1.4 stay unchanged bit for bit, so every
-change for release 2.0 is either a patch on the copy or a flow or constraint setting that only
-``GRADE=160`` switches on. The reference model stays release 1.4's, and the testbench runs on the
-copy unchanged, with its cases and bench patches. Release 2.0's RTL can be read as a whole in the
-copy once make has built it.
+in the order that ``grade/source.mk`` lists) into ``build/grade/src``, and release 2.1 adds the
+corrections of the next section in ``build/release_160/src``. The copy's design description names
+those sources and the 6.25 ns clock. The reference model is release 1.4's with those corrections, and
+the testbench runs on the copy unchanged, with its cases and bench patches. The grade's RTL can be
+read as a whole in the copy once make has built it.
 
-``make GRADE=160 grade-src`` builds the copy, and ``make GRADE=160 REV=a detail_place`` (and
-``REV=b``) takes it through synthesis to detailed placement in ``build/grade/flow``, with the grade's
-settings for each revision. The constraints stay one file a mode. With ``SPEED_GRADE=160`` they set
-``clk`` to 6.25 ns and the reset bound to 6.0 ns, and add the bank loop's two-cycle paths.
+``make GRADE=160 release-src`` builds the copies, and ``make GRADE=160 REV=a detail_place`` (and
+``REV=b``) takes release 2.1 through synthesis to detailed placement in ``build/release_160/flow``,
+with the grade's settings for each revision. The constraints stay one file a mode. With
+``SPEED_GRADE=160`` they set ``clk`` to 6.25 ns and the reset bound to 6.0 ns, and add the bank
+loop's two-cycle paths.
+
+Releases 1.5 and 2.1
+--------------------
+
+Releases 1.5 (140 MHz) and 2.1 (160 MHz) carry two corrections of releases 1.4 and 2.0. The
+parameter sets are written 128 cycles after their marker, as the section on segments and sweeps
+gives, so a segment of two or three full frames leaves the segment before it intact. Revision B's
+strip is the fewest whole rows that make at least 7% of revision A's height, 24 rows, so B's outline
+is 2,509.92 x 1,164.24 um and its north edge and north pins lie one row (3.78 um) lower than in
+releases 1.4 and 2.0. Every other pin and revision A's outline stay as in release 1.4.
+
+Each release is a copy of its predecessor's sources with the correction's patches (``fix/*.patch``),
+which make writes to ``build/release_140/src`` and ``build/release_160/src``. The copy of the hold
+adds 55 registers (46 for the copy, one for its set and eight for the count), and the paths into and
+out of it leave over 1.6 ns at 6.25 ns in synthesis.
+
+Both releases are laid out afresh from their netlists with one flow, the one that release 2.0 first
+used. The spare groups are placed with the cells before the clock tree, each SRAM's clock leads its
+capture flops by 0.2 to 0.3 ns, and the groups that the tree's repair leaves short are added in the
+routed layout. At 140 MHz the SRAM reads have over 1 ns to spare, so the lead costs nothing there and
+keeps one flow for both grades. The outlines are release 1.4's, so utilization follows from the cells.
+Release 1.5's bands, with the spare cells counted, are 49.0 to 51.0% in A and 54.5 to 56.5% in B,
+around release 1.4's 49.9% and 55.3% in the new outline. Release 2.1 keeps release 2.0's bands.
+
+The ECO, spare and metal-only stages of releases 1.2 to 1.4 build on release 1.1's routed databases
+and are no longer part of the build. Their scripts, patches and make rules stay in ``eco/`` and run
+at commit 5157429, with release 2.0's flow as it was then.

@@ -35,7 +35,7 @@ metal-model-check: $(METAL_SRC)/design.json
 METAL_SYN := $(METAL)/synth
 
 metal-synth: $(METAL_SRC)/design.json
-	@$(MAKE) --no-print-directory SYN=$(METAL_SYN) RTL="$(addprefix $(METAL_SRC)/,$(RTL))" synth
+	@$(MAKE) --no-print-directory SYN=$(METAL_SYN) RTL="$(addprefix $(METAL_SRC)/,$(SOURCE_RTL))" synth
 
 # BENCH
 # The copy's bench runs on the patched RTL, and its new case on release 1.3's RTL. That run must

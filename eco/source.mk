@@ -2,7 +2,7 @@ ECO         := build/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := eco/mask_rule_rtl.patch eco/mask_rule_model.patch eco/mask_rule_bench.patch
 ECO_CASES   := mask_limits
-ECO_INPUTS   = $(RTL) $(sort $(wildcard model/*.py tb/*)) design.json $(sort $(shell find tests/cases -type f))
+ECO_INPUTS   = $(SOURCE_RTL) $(sort $(wildcard model/*.py tb/*)) design.json $(sort $(shell find tests/cases -type f))
 
 .PHONY: eco-src eco-model-check eco-synth eco-bench-patched eco-bench-frozen
 
@@ -38,7 +38,7 @@ eco-model-check: $(ECO_SRC)/design.json
 ECO_SYN := $(ECO)/synth
 
 eco-synth: $(ECO_SRC)/design.json
-	@$(MAKE) --no-print-directory SYN=$(ECO_SYN) RTL="$(addprefix $(ECO_SRC)/,$(RTL))" synth
+	@$(MAKE) --no-print-directory SYN=$(ECO_SYN) RTL="$(addprefix $(ECO_SRC)/,$(SOURCE_RTL))" synth
 
 # BENCH
 # Sign-off's bench, in Verilator, on the patched copy and on the frozen RTL. The frozen RTL runs the

@@ -3,7 +3,6 @@
 # from Metal2 past the wiring that stands around it. The check reads each revision's routed layout.
 .PHONY: spare-access grade-spare-access test-spare-access
 
-ifdef GRADE_SUFFIX
 spare-access: $(LAYOUT)/final.odb
 	@echo "spare pin access, revision $(REV), $(LAYOUT)/final.def"
 	@$(PYTHON) scripts/spare_pin_access --def $(LAYOUT)/final.def --lef $(GRADE_LEFS) --settings $(SETTINGS) $(GRADE_SPARES)
@@ -16,11 +15,6 @@ grade-spare-access:
 	done; \
 	if [ -n "$$failed" ]; then echo "spare pin access failed in revision$$failed"; exit 1; fi; \
 	echo "spare pin access passed in revisions a and b"
-else
-spare-access grade-spare-access:
-	@echo "FAIL spare pin access: the spare groups are placed before routing only in release 2.0, run with GRADE=160"
-	@exit 1
-endif
 
 # BAD INPUTS
 # A Metal2 wire of another net lies over the one track crossing of a spare input pin, which must fail.

@@ -1,19 +1,19 @@
 # RELEASE PINS
-# Release 2.0 drops in for release 1.4, so every pin of each revision keeps that release's place and
-# layer. The reference is release 1.4's LEF once make metal-handoff has written it, else its pin
-# table in doc/, which scripts/pin_table wrote from that LEF and which records the LEF's hash.
-RELEASE_LEF_DIR ?= $(METAL)/handoff
-release_reference = $(if $(wildcard $(RELEASE_LEF_DIR)/$(TOP)_$(1).lef),--lef $(RELEASE_LEF_DIR)/$(TOP)_$(1).lef,--table doc/pins_$(1).rst)
+# Releases 1.5 and 2.1 drop in for release 1.4, so every pin keeps that release's place and layer,
+# except that revision B's strip is one row deeper, which puts B's north edge and north pins one row
+# (3.78 um) lower. The references are release 1.4's pin tables: revision A's is doc/pins_a.rst, which
+# revision A still matches, and revision B's is kept as test data, since doc/pins_b.rst now gives the
+# lower north edge.
+RELEASE_NORTH_SHIFT := 3.78
+RELEASE_PINS_a      := --table doc/pins_a.rst
+RELEASE_PINS_b      := --table $(CASES)/release_1_4_pins/pins_b.rst --north-shift $(RELEASE_NORTH_SHIFT)
 
 .PHONY: release-pins test-release-pins grade-project-checks test-macro-lead grade-handoff
 
 release-pins:
 	@status=0; \
-	for rev in a b; do \
-	  echo "release pins, revision $$rev, $(BUILD)/$$rev/$(CHECK_STAGE).def"; \
-	  $(PYTHON) scripts/compare_release_pins $(call release_reference,$$rev) --def $(BUILD)/$$rev/$(CHECK_STAGE).def \
-	    || status=1; \
-	done; \
+	$(foreach rev,a b,echo "release pins, revision $(rev), $(BUILD)/$(rev)/$(CHECK_STAGE).def"; \
+	  $(PYTHON) scripts/compare_release_pins $(RELEASE_PINS_$(rev)) --def $(BUILD)/$(rev)/$(CHECK_STAGE).def || status=1;) \
 	exit $$status
 
 test-release-pins:
@@ -22,9 +22,13 @@ test-release-pins:
 	$(call expect_failure,moved_release_pin,$(PYTHON) scripts/compare_release_pins \
 	  --table $(CHECKS_OUT)/cases/moved_release_pin.rst --def $(BUILD)/a/$(CHECK_STAGE).def,\
 	  'FAIL release pins: pin ddc_valid moved' 'FAIL release pins: pin clk moved from Metal4')
+	@sed -f $(CASES)/shifted_north_pin/edit.sed $(BUILD)/b/$(CHECK_STAGE).def > $(CHECKS_OUT)/cases/shifted_north_pin.def
+	$(call expect_failure,shifted_north_pin,$(PYTHON) scripts/compare_release_pins --table $(CASES)/release_1_4_pins/pins_b.rst \
+	  --def $(CHECKS_OUT)/cases/shifted_north_pin.def --north-shift $(RELEASE_NORTH_SHIFT),\
+	  'FAIL release pins: north pin clk lies 7.560 um lower than released' 'FAIL release pins: pin scan_clk moved')
 
 # PROJECT CHECKS
-# The project's checks on release 2.0's routed layouts, with GRADE=160: reset from an unknown state,
+# The project's checks on the release's routed layouts, at either grade: reset from an unknown state,
 # pins of B against A and of both against release 1.4, and on each revision the floorplan and scan
 # targets with the spares, the scan shift, utilization, spare coverage and the spare pins' access,
 # clock budgets with the macros' leads and TopMetal2 spacing. Every check runs, and the target fails if any failed.
@@ -39,8 +43,8 @@ grade-project-checks:
 	      || failed="$$failed $$check-$$rev"; \
 	  done; \
 	done; \
-	if [ -n "$$failed" ]; then echo "release 2.0 project checks failed:$$failed"; exit 1; fi; \
-	echo "release 2.0 project checks passed"
+	if [ -n "$$failed" ]; then echo "$(GRADE) MHz project checks failed:$$failed"; exit 1; fi; \
+	echo "$(GRADE) MHz project checks passed"
 
 # A window that no macro's lead can meet must fail the clock check on the routed layout.
 test-macro-lead: $(LAYOUT)/final.odb
@@ -50,10 +54,8 @@ test-macro-lead: $(LAYOUT)/final.odb
 	  'leads its capture flops by' 'outside 0.60 to 0.70 ns')
 
 # HAND-OFF VIEWS
-# The views of both revisions, checked as release 1.x's are, and each LEF's pins against release 1.4's.
+# The views of both revisions, checked, and each LEF's pins against release 1.4's.
 grade-handoff:
 	@$(MAKE) --no-print-directory handoff
-	@for rev in a b; do \
-	  echo "release pins, revision $$rev, $(HANDOFF)/$(TOP)_$$rev.lef"; \
-	  $(PYTHON) scripts/compare_release_pins $(call release_reference,$$rev) --new-lef $(HANDOFF)/$(TOP)_$$rev.lef || exit 1; \
-	done
+	@$(foreach rev,a b,echo "release pins, revision $(rev), $(HANDOFF)/$(TOP)_$(rev).lef"; \
+	  $(PYTHON) scripts/compare_release_pins $(RELEASE_PINS_$(rev)) --new-lef $(HANDOFF)/$(TOP)_$(rev).lef || exit 1;)

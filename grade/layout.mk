@@ -4,11 +4,10 @@ GRADE_SPARES  := flow/settings_spare.tcl
 GRADE_STAGE   ?= spare_place
 GRADE_CHECKS   = $(BUILD)/checks
 
-.PHONY: spare_place spare_top_up route_estimate grade-spare-coverage grade-utilization grade-floorplan grade-scan-shift \
+.PHONY: test-spare-coverage spare_place spare_top_up route_estimate grade-spare-coverage grade-utilization grade-floorplan grade-scan-shift \
         grade-floorplan-a grade-floorplan-b grade-scan-shift-a grade-scan-shift-b grade-checks test-grade-utilization \
         test-spare-top-up
 
-ifdef GRADE_SUFFIX
 # SPARE GROUPS
 # Release 1.3's groups go into the placed layout, ahead of the clock tree, at places that the place
 # script finds among the placed cells. The clock tree starts from that layout.
@@ -137,11 +136,17 @@ grade-checks:
 	    $(MAKE) --no-print-directory REV=$$rev $$check || failed="$$failed $$check-$$rev"; \
 	  done; \
 	done; \
-	if [ -n "$$failed" ]; then echo "release 2.0 checks failed:$$failed"; exit 1; fi; \
-	echo "release 2.0 checks passed"
-endif
+	if [ -n "$$failed" ]; then echo "$(GRADE) MHz checks failed:$$failed"; exit 1; fi; \
+	echo "$(GRADE) MHz checks passed"
 
 # BAD INPUTS
+# A layout whose far cell lies over the radius from the one whole group, beside a group that lacks
+# its high tie, must fail.
+test-spare-coverage:
+	$(call expect_failure,spare_coverage,$(PYTHON) scripts/check_spare_coverage --def $(CASES)/spare_coverage/layout.def \
+	  --lef $(GRADE_LEFS) --settings flow/settings_a.tcl $(GRADE_SPARES),\
+	  'group 2 is not whole: no tiehi_1' 'FAIL spare coverage: cell far_cell lies 411.9 um from group 1')
+
 # The coverage case with two short rows added leaves a cell beyond its one whole group and has no
 # window place for a group, so a top-up of it must fail.
 test-spare-top-up:

@@ -14,13 +14,15 @@ RCX_RULES      := $(PLATFORM)/rcx_patterns.rules
 # a shift cycle of 40 ns leaves the scan clock twice as much.
 CLOCK_MODES    := func:clk:2.5 shift:scan_clk:5.0
 # The plan's spread budgets at the slow corner, in ns.
-# Release 2.0 clocks each SRAM ahead of its capture flops, so its macros are held to that lead instead.
-CLOCK_BUDGETS   = SPREAD_BUDGET=0.30 $(if $(GRADE_SUFFIX),MACRO_LEAD_WINDOW="0.2 0.3",MACRO_SPREAD_BUDGET=0.35)
+# Each SRAM is clocked ahead of its capture flops, so the macros are held to that lead.
+CLOCK_BUDGETS   = SPREAD_BUDGET=0.30 MACRO_LEAD_WINDOW="0.2 0.3"
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CASES          := tests/cases
+# Spare cells are known by this name prefix
+SPARES_CHECKED := spare_
 
-.PHONY: project-checks eco-project-checks spare-project-checks metal-project-checks spare-floorplan test-spare-checks scan-shift reset-x compare-pins utilization clock-skew top-metal \
-        test-project-checks test-scan-shift test-reset-x test-compare-pins test-utilization \
+.PHONY: test-spare-checks scan-shift reset-x compare-pins utilization clock-skew top-metal \
+        test-project-checks test-north-strip test-scan-shift test-reset-x test-compare-pins test-utilization \
         test-clock-skew test-top-metal
 
 # SCAN SHIFT
@@ -80,75 +82,6 @@ gate-sinks:
 top-metal:
 	@echo "top metal, revision $(REV), $(ROUTED_GDS)"
 	@$(KLAYOUT_PYTHON) scripts/check_top_metal --gds $(ROUTED_GDS) --top $(TOP)
-
-# Every check runs, and the target fails if any of them failed.
-project-checks:
-	@failed=""; \
-	for check in reset-x compare-pins; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	for rev in a b; do \
-	  for check in scan-shift utilization clock-skew top-metal; do \
-	    $(MAKE) --no-print-directory REV=$$rev $$check || failed="$$failed $$check-$$rev"; \
-	  done; \
-	done; \
-	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
-	echo "project checks passed"
-
-# The same checks on the functional ECO's layouts, in a folder of their own. Utilization is left out,
-# since the ECO moves no cell.
-eco-project-checks:
-	@failed=""; \
-	$(MAKE) --no-print-directory CHECKS_OUT=$(CHECKS_OUT)/eco RESET_NETLIST=$(ECO_NETLIST) reset-x || failed="$$failed reset-x"; \
-	echo "pin comparison, functional ECO"; \
-	$(PYTHON) scripts/compare_pins --reference $(ECO)/a/final.def --revision $(ECO)/b/final.def \
-	  --settings flow/settings_a.tcl || failed="$$failed compare-pins"; \
-	for rev in a b; do \
-	  mkdir -p $(CHECKS_OUT)/eco/$$rev; \
-	  for check in scan-shift clock-skew top-metal; do \
-	    $(MAKE) --no-print-directory REV=$$rev CHECKS_OUT=$(CHECKS_OUT)/eco SCAN_NETLIST=$(ECO)/$$rev/final.v \
-	      ROUTED_DEF=$(ECO)/$$rev/final.def ROUTED_GDS=$(ECO)/$$rev/final.gds $$check || failed="$$failed $$check-$$rev"; \
-	  done; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ECO project checks failed:$$failed"; exit 1; fi; \
-	echo "ECO project checks passed"
-
-# The same checks on the layouts with spare cells (release 1.3) and on those of the metal-only change
-# (release 1.4), whose flag flop is a spare flop outside the scan chains. The checks know the spares by
-# their name prefix, add the floorplan and scan targets on the routed layouts, and count the spare
-# cells in utilization beside the cells before repair. $(1) names the release's layouts, $(2) is their
-# folder and $(3) the netlist whose reset is checked.
-SPARES_CHECKED := spare_
-
-define spared_checks
-	@failed=""; \
-	$(MAKE) --no-print-directory CHECKS_OUT=$(CHECKS_OUT)/$(1) RESET_NETLIST=$(3) reset-x || failed="$$failed reset-x"; \
-	echo "pin comparison, $(1) layouts"; \
-	$(PYTHON) scripts/compare_pins --reference $(2)/a/final.def --revision $(2)/b/final.def \
-	  --settings flow/settings_a.tcl || failed="$$failed compare-pins"; \
-	for rev in a b; do \
-	  mkdir -p $(CHECKS_OUT)/$(1)/$$rev; \
-	  for check in spare-floorplan scan-shift utilization clock-skew top-metal; do \
-	    $(MAKE) --no-print-directory REV=$$rev CHECKS_OUT=$(CHECKS_OUT)/$(1) SPARES=$(SPARES_CHECKED) \
-	      SCAN_NETLIST=$(2)/$$rev/final.v ROUTED_DEF=$(2)/$$rev/final.def ROUTED_GDS=$(2)/$$rev/final.gds \
-	      $$check || failed="$$failed $$check-$$rev"; \
-	  done; \
-	done; \
-	if [ -n "$$failed" ]; then echo "$(1) project checks failed:$$failed"; exit 1; fi; \
-	echo "$(1) project checks passed"
-endef
-
-spare-project-checks:
-	$(call spared_checks,spare,$(SPARE),$(ECO_NETLIST))
-
-metal-project-checks:
-	$(call spared_checks,metal,$(METAL),$(METAL_NETLIST))
-
-spare-floorplan:
-	@echo "floorplan and scan targets, revision $(REV), $(ROUTED_DEF)"
-	@$(PYTHON) scripts/check_floorplan --def $(ROUTED_DEF) --cells $(UNREPAIRED) --settings $(SETTINGS) \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --spares $(SPARES_CHECKED) \
-	  $(if $(filter b,$(REV)),--reference $(BUILD)/a/detail_place.def)
 
 # BAD INPUTS
 # Each check must fail on its case, with the message that names the fault.
@@ -214,8 +147,21 @@ test-spare-checks:
 	  --log $(CHECKS_OUT)/cases/spare_in_chain.sim.log --spares $(SPARES_CHECKED),\
 	  'chain 2 lists spare flop spare_0_flop_0' 'FAIL scan shift')
 
+# Revision B cut by 23 rows, where 7 % of revision A's height takes 24. A's height comes from its
+# layout, from die_size or from the width and aspect, and each must fail the cut.
+STRIP_CASE := $(PYTHON) scripts/check_floorplan --def $(CASES)/short_north_strip/layout.def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+STRIP_FAULT := 'FAIL north strip: 86.94 um' 'takes 24 rows (90.72 um) and a die 1164.24 um high'
+
+test-north-strip:
+	$(call expect_failure,short_north_strip,$(STRIP_CASE) --settings flow/settings_b.tcl,\
+	  $(STRIP_FAULT) '(from the width and aspect)')
+	$(call expect_failure,short_north_strip_grade,$(STRIP_CASE) --settings flow/settings_b_160.tcl,\
+	  $(STRIP_FAULT) '(from die_size)')
+	$(call expect_failure,short_north_strip_reference,$(STRIP_CASE) --settings flow/settings_b.tcl \
+	  --reference $(CASES)/short_north_strip/revision_a.def,$(STRIP_FAULT) '(from the reference layout)')
+
 test-project-checks: test-scan-shift test-reset-x test-compare-pins test-utilization test-clock-skew test-top-metal \
-                     test-spare-checks
+                     test-spare-checks test-north-strip
 
 # HAND-OFF VIEWS
 # LEF, SDC and timing models of both revisions against the routed layouts and the timer, one timer

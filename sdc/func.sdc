@@ -1,5 +1,6 @@
 # SPEED GRADE
-# SPEED_GRADE=160 is release 2.0, with clk at 6.25 ns, the reset's bound within it and the bank loop's two-cycle paths.
+# SPEED_GRADE=160 is the 160 MHz grade (releases 2.0 and 2.1), with clk at 6.25 ns, the reset's bound
+# within it and the bank loop's two-cycle paths.
 set grade_160 [expr {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "160"}]
 set clk_period [expr {$grade_160 ? 6.25 : 7.142}]
 set reset_bound [expr {$grade_160 ? 6.0 : 7.0}]

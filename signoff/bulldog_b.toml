@@ -1,10 +1,10 @@
 include = "signoff/bulldog_b.limits.toml"
-design = "design.json"
+design = "build/release_140/src/design.json"
 
 [files]
-synth = "build/flow/synth/bulldog_acp.v"
-def = "build/flow/b/final.def"
-gds = "build/flow/b/final.gds"
+synth = "build/release_140/flow/synth/bulldog_acp.v"
+def = "build/release_140/flow/b/final.def"
+gds = "build/release_140/flow/b/final.gds"
 
 [[mode]]
 name = "func"
@@ -51,7 +51,6 @@ extra_rules = false
 
 [power]
 mode = "func"
-workload = "test=workload"
 
 # Ports in the mode where they carry no traffic. The specification budgets each port only in its own
 # mode. These entries state the budgets that the SDC gives elsewhere, so that no path is unconstrained.

@@ -1,10 +1,10 @@
 include = "signoff/bulldog_b_160.limits.toml"
-design = "build/grade/src/design.json"
+design = "build/release_160/src/design.json"
 
 [files]
-synth = "build/grade/flow/synth/bulldog_acp.v"
-def = "build/grade/flow/b/final.def"
-gds = "build/grade/flow/b/final.gds"
+synth = "build/release_160/flow/synth/bulldog_acp.v"
+def = "build/release_160/flow/b/final.def"
+gds = "build/release_160/flow/b/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,12 +1,12 @@
 # FLOORPLAN
-# Release 2.0 drops in for release 1.4, so the die keeps that release's revision A outline, and the
-# utilization follows from the cells that the grade adds.
+# Releases 1.5 and 2.1 drop in for release 1.4, so the die keeps that release's revision A outline, and
+# the utilization follows from the cells.
 set die_size {2509.920 1254.960}   ;# width and height in um
 set utilization_counts_spares 1    ;# the spare groups are placed with the cells and count in the band
 
 # DETAILED PLACEMENT
 # The slowest SRAM reads leave about 0.1 ns at 6.25 ns, so no repair may buffer a macro output. Each
-# read net is held with its one capture flop.
+# read net is held with its one capture flop, at either speed.
 set hold_macro_outputs 1
 
 # SPARE CELLS
