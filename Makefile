@@ -27,7 +27,7 @@ STAGES   := floorplan scan_swap power_grid global_place scan_stitch detail_place
 LAYOUT   := $(BUILD)/$(REV)
 SETTINGS := flow/settings_$(REV)$(GRADE_SUFFIX).tcl
 COMMON   := flow/open.tcl flow/settings_a.tcl flow/settings_b.tcl flow/settings_release.tcl $(SETTINGS) $(FLOW_SDC) \
-            sdc/bank_loop.sdc tools/tools.mk tools/layout_hooks.tcl
+            sdc/bank_loop.sdc tools/tools.mk tools/layout_hooks.tcl $(if $(filter 160,$(GRADE)),flow/settings_160.tcl)
 # Revision B is stitched in the chain order of revision A, so that both share one scan netlist.
 SCAN_ORDER := $(if $(filter b,$(REV)),$(BUILD)/a/scan_stitch.chains)
 # The placed layout before any repair, whose cells set the utilization: B is stitched before it is placed.
@@ -245,8 +245,8 @@ signoff:
 	done; \
 	for grade in 160 140; do \
 	  $(MAKE) --no-print-directory GRADE=$$grade grade-project-checks || status=1; \
-	  $(MAKE) --no-print-directory GRADE=$$grade REV=a test-macro-lead || status=1; \
 	done; \
+	$(MAKE) --no-print-directory GRADE=160 REV=a test-macro-lead || status=1; \
 	exit $$status
 
 record:

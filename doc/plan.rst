@@ -333,14 +333,16 @@ We build it to these budgets at the slow corner:
 with parasitics extracted as sign-off extracts them.
 
 The tree builder estimates wires as straight lines, also across the middle pair, whose macros block
-Metal1 to Metal4, while the routes must go round the pair's ends. The readout clock gate drives 1,203
-registers, 153 of them north of the pair (the readout controller, the trace address registers and the
-lanes' table lookups) and the rest south and east of it. In revision B the builder's clusters mixed
-the two sides, so the routed branches crossed the pair and back, and their registers came out up to
-0.33 ns after the rest of the tree. B's settings therefore move the north registers of that gate onto
-a buffer of their own before the tree is built (``split_gates`` in the settings), and the tree
-below it keeps to the north side. Revision A's readout branch crosses the pair once, at a leaf, and
-its tree meets the budgets, so revision A is built as released.
+Metal1 to Metal4, while the routes must go round the pair's ends. Every clock gate and the root mux
+drive registers on both sides of the pair: the readout gate 1,203 registers, 153 to 236 of them north
+of the pair (the readout controller, the trace address registers and the lanes' table lookups), the
+FFT gate about 1,450 of its 3,200 north of it, and the root mux about 1,450 south of it. Where the
+builder's clusters mixed the two sides, the routed branches crossed the pair and back and their
+registers came out up to 0.33 ns after the rest of the tree. Before the tree is built, the registers
+of each of these drivers on the far side of the pair therefore move onto a buffer of their own
+(``split_gates`` in the settings), placed just beyond the pair's nearer end on that side. The one
+wire that crosses is then estimated round the pair, as it is routed, and the tree below the buffer
+keeps to the far side. Gates and macros stay on their driver's net, so no gated tree starts later.
 
 ``scan_en`` and the synchronized reset get trees of their own, built like a clock's, in place of the
 buffer chains that placement repair leaves on them.
@@ -735,7 +737,7 @@ buffers of any branch outside the window.
 
 The flops keep their budgets of 0.30 ns spread and 2.5 ns latest arrival. The macros' arrivals are
 recorded beside them, and the 0.35 ns spread with the SRAMs in the clock tree's budgets does not
-apply to release 2.0. In the released revision A the macros' clock pins arrived 2.199 to 2.276 ns
+apply to the 160 MHz grade. In the released revision A the macros' clock pins arrived 2.199 to 2.276 ns
 after the root and the flops 2.206 to 2.390 ns (``make clock-skew``).
 
 Trace-bank loop
@@ -938,10 +940,11 @@ adds 55 registers (46 for the copy, one for its set and eight for the count), an
 out of it leave over 1.6 ns at 6.25 ns in synthesis.
 
 Both releases are laid out afresh from their netlists with one flow, the one that release 2.0 first
-used. The spare groups are placed with the cells before the clock tree, each SRAM's clock leads its
-capture flops by 0.2 to 0.3 ns, and the groups that the tree's repair leaves short are added in the
-routed layout. At 140 MHz the SRAM reads have over 1 ns to spare, so the lead costs nothing there and
-keeps one flow for both grades. The outlines are release 1.4's, so utilization follows from the cells.
+used. The spare groups are placed with the cells before the clock tree, and the groups that the
+tree's repair leaves short are added in the routed layout. At 160 MHz each SRAM's clock leads its
+capture flops by 0.2 to 0.3 ns (``flow/settings_160.tcl``). At 140 MHz the SRAM reads have over 1 ns
+to spare, so the SRAMs stay sinks of the balanced tree, within the 0.35 ns spread with the flops that
+releases 1.0 to 1.4 kept. The outlines are release 1.4's, so utilization follows from the cells.
 Release 1.5's bands, with the spare cells counted, are 49.0 to 51.0% in A and 54.5 to 56.5% in B,
 around release 1.4's 49.9% and 55.3% in the new outline. Release 2.1 keeps release 2.0's bands.
 

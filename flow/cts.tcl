@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] corners.tcl]
 # BRANCHES ROUND THE MIDDLE PAIR
 # The tree's wire estimates run straight across the middle pair, but its routes must go round the
 # pair's ends. A gate with registers on both sides got clusters that mixed them, and their routed
-# branches crossed the pair and back and came out up to 0.3 ns late. The registers of such a gate north
-# of the pair are moved onto a buffer of their own, so that the tree below it keeps to the north side.
+# branches crossed the pair and back and came out up to 0.3 ns late. The registers of such a gate, or
+# of the root mux, on the far side of the pair are moved onto a buffer of their own, placed beyond the
+# pair's nearer end on that side, so that the one wire that crosses is estimated round the pair and
+# the tree below the buffer keeps to the far side. Gates and macros stay where they are.
 if {[info exists split_gates]} {
   set pair_box {}
   foreach name [concat $pair_upper $pair_lower] {
@@ -22,33 +24,54 @@ if {[info exists split_gates]} {
       [expr {max($ux, [$box xMax])}] [expr {max($uy, [$box yMax])}]]
   }
   lassign $pair_box pair_lx pair_ly pair_ux pair_uy
+  set offset [expr {round($macro_halo * $dbu)}]
   set branch_master [[ord::get_db] findMaster $split_buffer]
   foreach gate_name $split_gates {
     set gate [$block findInst $gate_name]
     if {$gate eq "NULL"} {
       error "no clock gate $gate_name"
     }
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set north {}
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL"} {
+      set output [$gate findITerm X]
+    }
+    lassign [$output getAvgXY] found gate_x gate_y
+    set far_north [expr {$gate_y < ($pair_ly + $pair_uy) / 2}]
+    set gated_net [$output getNet]
+    set far {}
+    set near 0
     foreach iterm [$gated_net getITerms] {
-      if {[$iterm isInputSignal] && [lindex [$iterm getAvgXY] 2] > $pair_uy} {
-        lappend north $iterm
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [string match sg13g2_slgcp* [$master getName]]} {
+        continue
+      }
+      set y [lindex [$iterm getAvgXY] 2]
+      if {$far_north ? $y > $pair_uy : $y < $pair_ly} {
+        lappend far $iterm
+      } else {
+        incr near
       }
     }
-    set branch_name north_branch_[string map {. _} $gate_name]
+    if {![llength $far] || !$near} {
+      puts "report: registers of $gate_name on one side of the middle pair, not split"
+      continue
+    }
+    set side [expr {$far_north ? "north" : "south"}]
+    set branch_name ${side}_branch_[string map {. _} $gate_name]
     set branch [odb::dbInst_create $block $branch_master $branch_name]
     set branch_net [odb::dbNet_create $block ${branch_name}_clock]
     $branch_net setSigType CLOCK
     [$branch findITerm A] connect $gated_net
     [$branch findITerm X] connect $branch_net
-    foreach iterm $north {
+    foreach iterm $far {
       $iterm disconnect
       $iterm connect $branch_net
     }
-    set offset [expr {round($macro_halo * $dbu)}]
-    $branch setLocation [expr {$pair_ux + $offset}] [expr {$pair_uy + $offset}]
+    set x [expr {abs($gate_x - $pair_ux) < abs($gate_x - $pair_lx) ? $pair_ux + $offset : $pair_lx - $offset}]
+    set y [expr {$far_north ? $pair_uy + $offset : $pair_ly - $offset}]
+    $branch setLocation $x $y
     $branch setPlacementStatus PLACED
-    puts "report: [llength $north] registers of $gate_name north of the middle pair moved to a branch of their own"
+    puts "report: [llength $far] registers of $gate_name $side of the middle pair moved to a branch of their own"
   }
   detailed_placement -max_displacement $max_displacement
 }

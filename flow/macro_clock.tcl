@@ -27,20 +27,30 @@ proc capture_flops {macro} {
 }
 
 # The nets above a clock net, nearest first, each with whether it carries the net's own edge (an even
-# number of inverters between) or the opposite one.
+# number of inverters between) or the opposite one. Only nets driven by a buffer or inverter of the
+# tree count. A clock gate or the root mux drives its net with a small cell, and a branch wired from its
+# output to a macro loaded a gate with 0.2 pF, slowed its slew to 1.3 ns and its whole tree by 0.7 ns.
+proc is_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match $::tree_buffers $master] || [string match $::tree_inverters $master]}
+}
+
 proc tree_nets_above {net} {
   set nets {}
   set same 1
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match $::tree_buffers $master] && ![string match $::tree_inverters $master]} {
+    if {![is_tree_cell $inst]} {
       break
     }
-    if {[string match $::tree_inverters $master]} {
+    if {[string match $::tree_inverters [[$inst getMaster] getName]]} {
       set same [expr {!$same}]
     }
     set net [[$inst findITerm A] getNet]
+    set above [$net getFirstOutput]
+    if {$above eq "NULL" || ![is_tree_cell [$above getInst]]} {
+      break
+    }
     lappend nets [list $net $same]
   }
   return $nets

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings_b.tcl]
 source [file join [file dirname [info script]] settings_release.tcl]
+source [file join [file dirname [info script]] settings_160.tcl]
 
 # FLOORPLAN
 # The 160 MHz grade keeps release 1.4's outline for the chip, so the utilization follows from the cells

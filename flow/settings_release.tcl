@@ -15,19 +15,8 @@ set spare_padding 1                ;# free sites on each side of a spare, the ro
 set spare_tie_layers Metal1-Metal4
 
 # CLOCK TREE
-# With the grade's registers the readout clock gate has registers north of the middle pair in revision
-# A too, whose branch came out 0.25 ns after the rest of the tree, so both revisions split that gate as
-# release 1.x's revision B does.
-set split_gates {u_cg_readout.u_cell}
+# Every gate and the root mux have registers on both sides of the middle pair, and a branch of the root
+# mux's tree that crossed the pair twice came out 0.3 ns late in revision A, so each of them is split.
+set split_gates {u_clock_mux.u_cell u_cg_readout.u_cell u_cg_fft.u_cell u_cg_pfb.u_cell}
 set split_buffer sg13g2_buf_16
 set spare_flops spare_*_flop_*     ;# held once the trees stand, since a held register stops the tree builder
-# Each SRAM's clock leads the mean of its capture flops by 0.2 to 0.3 ns. The stage aims inside that
-# window, since later branches move the earlier ones by up to 0.02 ns.
-set macro_clock_lead {0.22 0.28}   ;# ns
-set macro_clock_rounds 10
-set macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set macro_clock_inverters {sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1}
-# On the routed tree, branches outside a window inside the plan's are stepped again, leaving room for
-# the last stages' small changes.
-set macro_clock_routed_window {0.215 0.285} ;# ns
-set macro_clock_routed_rounds 6

@@ -14,8 +14,9 @@ RCX_RULES      := $(PLATFORM)/rcx_patterns.rules
 # a shift cycle of 40 ns leaves the scan clock twice as much.
 CLOCK_MODES    := func:clk:2.5 shift:scan_clk:5.0
 # The plan's spread budgets at the slow corner, in ns.
-# Each SRAM is clocked ahead of its capture flops, so the macros are held to that lead.
-CLOCK_BUDGETS   = SPREAD_BUDGET=0.30 MACRO_LEAD_WINDOW="0.2 0.3"
+# The 160 MHz grade clocks each SRAM ahead of its capture flops, so its macros are held to that lead
+# instead.
+CLOCK_BUDGETS   = SPREAD_BUDGET=0.30 $(if $(filter 160,$(GRADE)),MACRO_LEAD_WINDOW="0.2 0.3",MACRO_SPREAD_BUDGET=0.35)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 CASES          := tests/cases
 # Spare cells are known by this name prefix
