@@ -192,13 +192,11 @@ Release 2.0 at 160 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 runs ``clk`` at 6.25 ns and drops in for release 1.4: every pin of each revision keeps
-release 1.4's place, layer and size, and the outlines are the same. With the strip rounded up to 24
-rows, revision B's outline and north pins lie 3.78 um lower than in both releases, and every other
-pin keeps its place. ``make GRADE=160 grade-handoff`` compares each LEF with release 1.4's pin table
-and accepts that shift of B's north edge and no other difference. The port budgets are the same in
-ns, so the neighbours see the same input and output windows within a shorter cycle. What changes for
-the chip is the clock: its period, and the block's insertion delay, which the chip tree must again
-deliver ahead of the neighbours' registers.
+release 1.4's place, layer and size, and the outlines are the same (``make GRADE=160 grade-handoff``
+compared each LEF with release 1.4's pin table). The port budgets are the same in ns, so the
+neighbours see the same input and output windows within a shorter cycle. What changes for the chip
+is the clock: its period, and the block's insertion delay, which the chip tree must again deliver
+ahead of the neighbours' registers.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +243,105 @@ hand-off views (run 60). Release 2.0's SRAMs are clocked 0.2 to 0.3 ns ahead of 
 block, which changes nothing at the ports. The reset and scan pins, their minimum lengths and the
 scan clock are as in release 1.4, and the power grid is the same; the block draws about 108 mW (A)
 and 107 mW (B) in the sustained workload, against 94 and 92 mW at 140 MHz.
+
+Releases 1.5 and 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.5 (140 MHz) and 2.1 (160 MHz) drop in for releases 1.4 and 2.0 with one change at the
+edge: revision B's outline is 3.78 um lower, 2,509.92 x 1,164.24 um, and so are its 21 north pins,
+which keep their x, order, pitch and layer. Every other pin of B, and revision A's outline and pins,
+are release 1.4's (``make grade-handoff``, with ``GRADE=160`` for 2.1, compares each LEF with
+release 1.4's pin table and accepts that shift alone). Inside, a segment of two or three full frames
+now leaves the segment before it intact, as the interface specification gives, and no cycle count
+at the ports changes. The clock arrivals differ from the earlier releases' as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 20 19 19
+
+   * - release
+     - corner
+     - revision
+     - mean arrival (ns)
+     - model, earliest (ns)
+     - model, latest (ns)
+   * - 1.5
+     - slow
+     - A
+     - 2.13
+     - 1.81
+     - 1.98
+   * - 1.5
+     - typical
+     - A
+     - 1.37
+     - 1.22
+     - 1.35
+   * - 1.5
+     - fast
+     - A
+     - 0.92
+     - 0.88
+     - 0.99
+   * - 1.5
+     - slow
+     - B
+     - 2.58
+     - 2.25
+     - 2.40
+   * - 1.5
+     - typical
+     - B
+     - 1.61
+     - 1.48
+     - 1.61
+   * - 1.5
+     - fast
+     - B
+     - 1.05
+     - 1.03
+     - 1.17
+   * - 2.1
+     - slow
+     - A
+     - 2.25
+     - 1.74
+     - 2.27
+   * - 2.1
+     - typical
+     - A
+     - 1.40
+     - 1.13
+     - 1.51
+   * - 2.1
+     - fast
+     - A
+     - 0.90
+     - 0.76
+     - 1.05
+   * - 2.1
+     - slow
+     - B
+     - 2.86
+     - 2.33
+     - 2.74
+   * - 2.1
+     - typical
+     - B
+     - 1.78
+     - 1.51
+     - 1.85
+   * - 2.1
+     - fast
+     - B
+     - 1.15
+     - 1.02
+     - 1.32
+
+The mean arrivals come from the record sign-off of run 71, the model figures from the hand-off views
+of the same layouts (run 70, on DEFs equal to run 71's). Release 2.1's SRAMs are clocked 0.2 to 0.3 ns ahead of their registers inside the
+block, and release 1.5's are balanced with them, which changes nothing at the ports. The block draws
+93.1 mW (1.5 A), 92.4 mW (1.5 B), 109.2 mW (2.1 A) and 108.3 mW (2.1 B) in the sustained workload.
 
 Sweeps
 ------

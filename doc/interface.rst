@@ -12,9 +12,10 @@ output. Internal structure is in the design plan.
 Every input is sampled on the rising edge of ``clk`` and every output changes just after it. A word
 "at edge *t*" is one whose pins are sampled at rising edge *t*.
 
-Release 2.0 runs ``clk`` at 160 MHz, where releases up to 1.4 run it at 140 MHz. Every count of
-cycles in this document holds for release 2.0 unchanged. Its frame latency *L* and the length of a
-readout pass may differ from release 1.4's, within their bounds of 40 and 1,100 cycles.
+Releases 2.0 and 2.1 run ``clk`` at 160 MHz, where releases up to 1.5 run it at 140 MHz. Every count
+of cycles in this document holds for both grades unchanged. The 160 MHz grade's frame latency *L* and
+the length of a readout pass may differ from the 140 MHz grade's, within their bounds of 40 and 1,100
+cycles.
 
 Ports
 -----
@@ -77,7 +78,7 @@ Ports
      - ``clk``
      - in
      - 1
-     - core clock, 140 MHz, or 160 MHz in release 2.0
+     - core clock, 140 MHz, or 160 MHz in releases 2.0 and 2.1
    * - north
      - ``scan_clk``
      - in
@@ -204,7 +205,9 @@ never leave and are never stitched. Every other frame is stitched.
 
 The segment marker also copies the selected table entry into one of two parameter sets, alternating
 between them, and each frame carries its set to the stitch. A later write to the table therefore
-changes no frame that was taken before the next marker that selects the entry.
+changes no frame that was taken before the next marker that selects the entry. The rule for a
+segment of two or three full frames holds from releases 1.5 and 2.1. In earlier releases the marker
+after such a segment can change up to the last 15 bins of the previous segment's last stitched frame.
 
 Processing
 ----------

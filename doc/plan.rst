@@ -871,18 +871,20 @@ bench measures these figures on release 2.0's copy in every run.
 Outline, utilization and size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 keeps release 1.4's outline, 2,509.92 x 1,254.96 um in revision A and 2,509.92 x
-1,168.02 um in revision B, which the grade's settings give the floorplan as ``die_size``. The
-die-area goals are unchanged, and a comparison with release 1.4's pins must report no moved pin on
-any edge. Utilization then follows from the cells. The core outside the macros is 2.219 mm² in A and
-2.002 mm² in B, which release 1.4's 1.084 mm² of cells filled to 48.85% and 54.14%. The grade's
-registers and the synthesis at the shorter period add about 0.04 to 0.05 mm² (1.8 to 2.5 points),
-and the spare groups 0.73 points in A and 0.83 in B, as on release 1.3's layouts. Release 2.0
-therefore lies at about 51.5% in A and 57.5% in B with its spares.
+The 160 MHz grade keeps release 1.4's outline of revision A, 2,509.92 x 1,254.96 um, and revision B
+has the 24-row strip of releases 1.5 and 2.1, 2,509.92 x 1,164.24 um. The settings give the floorplan
+A's outline as ``die_size``. The die-area goals are unchanged, and a comparison with release 1.4's
+pins must report no moved pin on any edge, but B's north pins one row lower with B's north edge.
+Utilization then follows from the cells. The core outside the macros is 2.219 mm² in A and 1.993 mm²
+in B, which release 1.4's 1.084 mm² of cells fill to 48.85% and 54.39%. The grade's registers and the
+synthesis at the shorter period add about 0.04 to 0.05 mm² (1.8 to 2.5 points), and the spare
+groups 0.73 points in A and 0.83 in B, as on release 1.3's layouts. The grade therefore lies at about
+51.5% in A and 57.8% in B with its spares.
 
 This is the drop-in exception to the 49% starting utilization. The chip keeps the outline, so the
-utilization check holds release 2.0 to its own band with the spare cells counted, 49.0 to 52.5% in A
-and 54.5 to 58.5% in B, with that reason in the settings. Release 2.0 measures 50.63% and 56.09%. Revision B is the grade's named risk. At
+utilization check holds the grade to its own band with the spare cells counted, 49.0 to 52.5% in A
+and 54.5 to 58.5% in B, with that reason in the settings. Release 2.1 measures 51.05% and 56.75%
+(run 70), release 1.5 49.79% and 55.45% in its bands of 49.0 to 51.0% and 54.5 to 56.5%. Revision B is the grade's named risk. At
 54% its global route already had 1,649 tracks over the adjusted capacity, and release 2.0 puts about
 6% more cells into the same area. B's overflow is recorded at placement and after routing.
 

@@ -1,31 +1,181 @@
 Release notes
 =============
 
-Bulldog-ACP is released in two speed grades on the same two outlines and pins. Releases 1.0 to 1.4
-run ``clk`` at 140 MHz (7.142 ns) and release 2.0 at 160 MHz (6.25 ns). Each release holds revision
-A and revision B, built from one scan-inserted netlist.
+Bulldog-ACP is released in two speed grades on the same outlines and pins. Releases 1.0 to 1.5 run
+``clk`` at 140 MHz (7.142 ns) and releases 2.0 and 2.1 at 160 MHz (6.25 ns). Each release holds
+revision A and revision B, built from one scan-inserted netlist. Releases 1.5 and 2.1 are the ones to
+use. Revision B's north edge and north pins lie 3.78 um lower from them on, and every other pin and
+revision A's outline are release 1.4's.
 
 The RTL, scripts and settings of a release stay frozen once it is out. A later change stands as
-patches in ``eco/`` (releases 1.2 to 1.4) or ``grade/`` (release 2.0), which make applies to a copy,
-and the change's own stage edits the earlier release's routed databases or, for release 2.0, runs
-the flow afresh on that copy. Releases 1.1 to 1.4 are rebuilt together by ``make signoff``.
+patches in ``eco/`` (releases 1.2 to 1.4), ``grade/`` (release 2.0) or ``fix/`` (releases 1.5 and
+2.1), which make applies to a copy. Releases 1.2 to 1.4 changed release 1.1's routed databases;
+releases 2.0, 1.5 and 2.1 run the flow afresh on their copies. ``make signoff`` builds and judges
+releases 1.5 and 2.1. The ECO, spare and metal-only stages of releases 1.2 to 1.4, release 1.1's
+layouts and release 2.0's build and judge at commit 5157429, whose ``make signoff`` covers all five
+earlier releases.
 
 Unless a row names one of the project's checks, the figures below come from the whole sign-off runs
 of record, made on a clean clone with an empty HOME and the locked limits beside it
-(``runs/signoff.csv``). No commit after a release's record runs changed an input of its layouts.
+(``runs/signoff.csv``, which holds release 1.5's rows under ``bulldog_a`` and ``bulldog_b`` and
+release 2.1's under ``bulldog_a_160`` and ``bulldog_b_160``; the other rows are releases 1.2 to 1.4's).
+No commit after a release's record runs changed an input of its layouts.
 
-No release is signed off as a whole. On the layouts of releases 1.1 to 1.4 the sign-off command
-passes every check but the mutant score, whose draw over all modules catches 25 of 30 against a bar
-of 26. That row stands in ``signoff/pending`` with a reason that starts with ``tool:``, because the
-score follows the machine's speed and not the design (``runs/r13_mutant_repeats.rst``, tried again
-with sign-off 1.6d in run 27 with the same result). Runs on this machine gave 24 or 25 until run 40,
-in which one layout of release 1.3 reached 26. Release 2.0 has not reached sign-off.
+No release is signed off as a whole. On the layouts of every release the sign-off command passes
+every check but the mutant score, whose draw over all modules catches 25 of 30 against a bar of 26.
+That row stands in ``signoff/pending`` with a reason that starts with ``tool:``, because the score
+follows the machine's speed and not the design (``runs/r13_mutant_repeats.rst``, tried again with
+sign-off 1.6d in run 27 with the same result). Runs on this machine gave 24 or 25, except run 40, in
+which one layout of release 1.3 reached 26.
 
-The hand-off views of all eight layouts of releases 1.1 to 1.4 are built and checked. The IQ capture
-controller owner's acceptance of revision B's LEF is outside this repository and has not been given.
+The IQ capture controller owner's acceptance of revision B's LEF is outside this repository and has
+not been given.
+
+Releases 1.5 and 2.1
+--------------------
+
+Releases 1.5 (140 MHz) and 2.1 (160 MHz) mend two faults of releases 1.4 and 2.0 (runs 67 to 71,
+``runs/r21_segment_sets_and_strip.rst``):
+
+- A segment marker wrote its parameter set at once, so after a segment of two full frames the next
+  marker changed the set that the segment before was still using for its last stitched frame, and
+  up to 15 of that frame's bins were stitched to the wrong points. The marker now copies its entry at
+  once and writes it into its set 128 cycles later. Every count that the interface specification
+  fixes is unchanged. The bench case ``two_frame_segment`` passes on both releases and fails on
+  releases 1.4 and 2.0.
+- Revision B's strip for the north neighbour is 24 rows, 90.72 um or 7.23% of revision A's height,
+  where releases up to 1.4 and 2.0 cut 23 rows (86.94 um, 6.93%). Revision B is 2,509.92 x 1,164.24
+  um, and its north pins lie 3.78 um lower with its north edge, in the same order, at the same x and
+  on the same layer.
+
+Both releases are laid out afresh from their netlists with one flow. The clock tree splits the
+registers of the root mux and of each gate on the far side of the middle pair onto a buffer beyond
+the pair's nearer end, and only release 2.1 leads its SRAMs' clocks. Release 1.5's sources are
+release 1.4's copy with the patches of ``fix/``, and release 2.1's are release 2.0's with the same
+patches, in ``build/release_140/src`` and ``build/release_160/src``. ``make REV=a gds`` (and
+``GRADE=160``, ``REV=b``) takes them to GDS.
+
+.. list-table:: Releases 1.5 and 2.1, run 71 (commit 372165c) and hand-off views of run 70
+   :header-rows: 1
+   :widths: 22 16 12 14 12 14 14
+
+   * - target (specification or plan)
+     - limit
+     - 1.5 A
+     - 1.5 B
+     - 2.1 A
+     - 2.1 B
+     - from
+   * - verdict
+     -
+     - OPEN, mutants alone
+     - OPEN, mutants alone
+     - OPEN, mutants alone
+     - OPEN, mutants alone
+     - sign-off, run 71
+   * - setup, worst mode and corner
+     - at least 0
+     - +0.475 ns
+     - +0.591 ns
+     - +0.129 ns
+     - +0.275 ns
+     - sign-off ``slack``
+   * - hold, fast corner
+     - at least 0
+     - +0.095 ns
+     - +0.099 ns
+     - +0.102 ns
+     - +0.100 ns
+     - sign-off ``slack``
+   * - static IR drop, worst rail
+     - 3%
+     - 0.16%
+     - 0.17%
+     - 0.13%
+     - 0.11%
+     - sign-off ``ir``
+   * - DRC (main rules), LVS, antennas
+     - clean
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+     - sign-off
+   * - cells at synthesis, registers
+     - at most 66,000
+     - 63,906, 9,158
+     - same netlist
+     - 64,358, 9,569
+     - same netlist
+     - sign-off ``size``, synthesis
+   * - mutants, all modules / control
+     - 26 of 30 / 14 of 20
+     - **25 of 30** / 16 of 20
+     - **25 of 30** / 16 of 20
+     - **25 of 30** / 15 of 20
+     - **25 of 30** / 15 of 20
+     - sign-off ``mutants``
+   * - power, sustained workload
+     -
+     - 93.1 mW
+     - 92.4 mW
+     - 109.2 mW
+     - 108.3 mW
+     - sign-off ``power``
+   * - utilization with the spare cells
+     - bands of the grade
+     - 49.79%
+     - 55.45%
+     - 51.05%
+     - 56.75%
+     - ``make grade-project-checks``
+   * - flops' spread, latest arrival
+     - 0.30, 2.5 ns (plan)
+     - 0.153, 2.242 ns
+     - 0.162, **2.665 ns**
+     - **0.344, 2.545 ns**
+     - 0.259, **3.029 ns**
+     - the same
+   * - SRAMs against their flops
+     - within 0.35 ns (1.5), leads 0.2 to 0.3 ns (2.1)
+     - 0.178 ns
+     - 0.163 ns
+     - **0.132** to 0.286 ns
+     - 0.213 to 0.280 ns
+     - the same
+   * - spare pins a Via1 on the pin reaches
+     - all (plan)
+     - **3,035 of 3,245**
+     - **3,036 of 3,304**
+     - **3,210 of 3,481**
+     - **2,899 of 3,127**
+     - ``make grade-spare-access``
+   * - every cell near a whole spare group
+     - at most 200 um
+     - 199.6 um
+     - 199.9 um
+     - 198.1 um
+     - 199.9 um
+     - ``make grade-project-checks``
+   * - pins against release 1.4
+     - unmoved, B's north pins one row lower
+     - 111 of 111
+     - 111 of 111, 21 north pins 3.78 um lower
+     - 111 of 111
+     - 111 of 111, 21 north pins 3.78 um lower
+     - ``make grade-project-checks``, ``grade-handoff``
+
+What is not covered: the kit's extra DRC rules, the release bars and density were not run on these
+layouts, and the SRAMs are black boxes in DRC and LVS. The hand-off views of both releases were
+built and checked (run 70, within 3.9 ps of the timer at three corners), and their pin tables are
+equal.
 
 Release 2.0 (160 MHz)
 ---------------------
+
+Release 2.0 has two known faults, both mended in release 2.1: a segment of two full frames lets the
+next marker change the previous segment's last stitched bins, and revision B's strip is 23 rows
+(6.93% of A's height).
 
 Release 2.0 is the 160 MHz speed grade, with ``clk`` at 6.25 ns. It keeps release 1.4's outlines and
 pins. Its sources are release 1.4's copy with three patches (``grade/*.patch``). The trace-bank loop
@@ -36,8 +186,9 @@ sustained workload's readout pass became 1,034 cycles (1,035 before) and the lon
 trace, two channels and eight regions, 1,038 cycles (1,039 before). The frame latency stayed 31
 cycles. The spare groups of release 1.3 are placed with the cells, before the clock tree.
 
-``make GRADE=160 grade-src`` writes the sources whole to ``build/grade/src``, and
-``make GRADE=160 REV=a gds`` (and ``REV=b``) takes them to GDS in ``build/grade/flow``. The RTL is
+At commit 5157429, ``make GRADE=160 grade-src`` writes the sources whole to ``build/grade/src``, and
+``make GRADE=160 REV=a gds`` (and ``REV=b``) takes them to GDS in ``build/grade/flow``. The later
+commits keep ``make GRADE=160 grade-src`` and build release 2.1 instead. The RTL is
 frozen at commit 945588b. Each SRAM's clock pin takes a branch of the tree of its own, 0.2 to 0.3 ns
 ahead of its capture flops, set at the tree stage and set again on the routed tree where a lead lies
 outside the window. Cells that the tree's repair leaves beyond every spare group get groups of their
@@ -215,6 +366,10 @@ What is not covered:
 
 Release 1.4 (metal-only change)
 -------------------------------
+
+Releases 1.0 to 1.4 have the two faults that release 1.5 mends: a segment of two full frames lets
+the next marker change the previous segment's last stitched bins, and revision B's strip is 23 rows
+(6.93% of A's height).
 
 Release 1.4 adds a mask-failed flag in bit 21 of the status word (the interface specification,
 section on the readout). The change uses release 1.3's spares and changes Metal1 to Metal4 and Via1

@@ -593,6 +593,204 @@ stage says otherwise. Hold, overflow and DRC are blank until the stage that meas
      - 0
      - 63,819, 1.205
      - r20
+   * - 67
+     - c761925
+     - A 1.5
+     - GDS
+     - +0.459
+     - 0
+     - +0.068
+     -
+     - 0
+     - 63,916
+     - r21
+   * - 67
+     - c761925
+     - B 1.5
+     - GDS
+     - +0.538
+     - 0
+     - +0.067
+     -
+     - 0
+     - 63,916
+     - r21
+   * - 67
+     - c761925
+     - A 2.1
+     - GDS
+     - -0.112
+     - -0.391
+     - +0.063
+     -
+     - 0
+     - 64,368
+     - r21
+   * - 67
+     - c761925
+     - B 2.1
+     - GDS
+     - +0.108
+     - 0
+     - +0.065
+     -
+     - 0
+     - 64,368
+     - r21
+   * - 68
+     - work tree
+     - A 1.5
+     - GDS
+     - +0.403
+     - 0
+     - +0.081
+     -
+     - 0
+     - 63,916
+     - r21
+   * - 68
+     - work tree
+     - B 1.5
+     - GDS
+     - +0.426
+     - 0
+     - +0.076
+     -
+     - 0
+     - 63,916
+     - r21
+   * - 68
+     - work tree
+     - A 2.1
+     - GDS
+     - +0.261
+     - 0
+     - +0.073
+     -
+     - 0
+     - 64,368
+     - r21
+   * - 68
+     - work tree
+     - B 2.1
+     - GDS
+     - +0.119
+     - 0
+     - +0.055
+     -
+     - 0
+     - 64,368
+     - r21
+   * - 69
+     - work tree
+     - A 1.5
+     - GDS
+     - +0.543
+     - 0
+     - +0.089
+     -
+     - 0
+     - 63,916
+     - r21
+   * - 69
+     - work tree
+     - B 1.5
+     - GDS
+     - +0.467
+     - 0
+     - +0.086
+     -
+     - 0
+     - 63,916
+     - r21
+   * - 70
+     - 372165c
+     - A 1.5
+     - GDS
+     - +0.441
+     - 0
+     - +0.076
+     - (2,902)
+     - 0
+     - 63,916, 1.186
+     - r21
+   * - 70
+     - 372165c
+     - B 1.5
+     - GDS
+     - +0.535
+     - 0
+     - +0.055
+     - (1,064)
+     - 0
+     - 63,916, 1.185
+     - r21
+   * - 70
+     - 372165c
+     - A 2.1
+     - GDS
+     - +0.094
+     - 0
+     - +0.083
+     - (1,408)
+     - 0
+     - 64,368, 1.221
+     - r21
+   * - 70
+     - 372165c
+     - B 2.1
+     - GDS
+     - +0.155
+     - 0
+     - +0.062
+     - (2,369)
+     - 0
+     - 64,368, 1.228
+     - r21
+   * - 71
+     - 372165c
+     - A 1.5
+     - whole sign-off, recorded
+     - +0.475
+     - 0
+     - +0.095
+     -
+     - 0
+     - 63,906, 1.186
+     - r21
+   * - 71
+     - 372165c
+     - B 1.5
+     - whole sign-off, recorded
+     - +0.591
+     - 0
+     - +0.099
+     -
+     - 0
+     - 63,906, 1.185
+     - r21
+   * - 71
+     - 372165c
+     - A 2.1
+     - whole sign-off, recorded
+     - +0.129
+     - 0
+     - +0.102
+     -
+     - 0
+     - 64,358, 1.221
+     - r21
+   * - 71
+     - 372165c
+     - B 2.1
+     - whole sign-off, recorded
+     - +0.275
+     - 0
+     - +0.100
+     -
+     - 0
+     - 64,358, 1.228
+     - r21
 
 Cells are the synthesized netlist's count. Area is the standard-cell area with scan flops before
 repair, which sets the outline, except from run 6 on, where it is the routed cell area that sign-off
@@ -645,3 +843,11 @@ every project check, and ended with status 2 on the spare pin access alone; its 
 2.0's, and all ten verdicts are in r20. Run 65 (a scratch study of Metal2 blocks at the spare pins,
 not taken) and run 66 (the release bars on release 2.0, which fail on the mutant score alone) have no
 row.
+
+Runs 67 to 71 are releases 1.5 (rows marked 1.5, 140 MHz) and 2.1 (rows marked 2.1, 160 MHz), laid
+out afresh from the mended sources with revision B's 24-row strip (r21). Runs 67 to 70 give the
+flow's own figures after its final stage, and run 70's overflow the tracks over the adjusted capacity
+at global route, all with free tracks. Runs 68 and 69 were built in the work tree with the clock-tree
+changes then under trial; run 69 rebuilt release 2.1 equal to run 68 and has rows for release 1.5
+alone. Run 71 is one ``make signoff`` with ``--record`` on a clean clone at commit 372165c, which
+rebuilt run 70's four layouts byte for byte, judged them and ran both grades' project checks.

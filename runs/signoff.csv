@@ -2,36 +2,36 @@ name,figure,value
 bulldog_a,bench_frame_cycles,512
 bulldog_a,bench_frame_latency,31
 bulldog_a,bench_readout_cycles,1035
-bulldog_a,cell_area_um2,1.16458e+06
+bulldog_a,cell_area_um2,1.18575e+06
 bulldog_a,core_area_um2,3.06808e+06
 bulldog_a,die_area_um2,3.14985e+06
-bulldog_a,excepted_endpoints,18210
+bulldog_a,excepted_endpoints,18322
 bulldog_a,exceptions,7
-bulldog_a,hold_slack_ns,0.103846
+bulldog_a,hold_slack_ns,0.094515
 bulldog_a,max_delays_ns,7
 bulldog_a,period_ns,7.142
-bulldog_a,power_mw,93.614
-bulldog_a,setup_slack_ns,0.371405
-bulldog_a,synth_cells,63804
-bulldog_a,timed_endpoints,65842
-bulldog_a,wire_length_um,4.06165e+06
+bulldog_a,power_mw,93.1172
+bulldog_a,setup_slack_ns,0.474892
+bulldog_a,synth_cells,63906
+bulldog_a,timed_endpoints,66234
+bulldog_a,wire_length_um,3.9833e+06
 bulldog_a_160,bench_frame_cycles,512
 bulldog_a_160,bench_frame_latency,31
 bulldog_a_160,bench_readout_cycles,1034
-bulldog_a_160,cell_area_um2,1.2194e+06
+bulldog_a_160,cell_area_um2,1.22087e+06
 bulldog_a_160,core_area_um2,3.06808e+06
 bulldog_a_160,die_area_um2,3.14985e+06
-bulldog_a_160,excepted_endpoints,19610
+bulldog_a_160,excepted_endpoints,19724
 bulldog_a_160,exceptions,11
-bulldog_a_160,hold_slack_ns,0.103994
+bulldog_a_160,hold_slack_ns,0.101866
 bulldog_a_160,max_delays_ns,6
 bulldog_a_160,multicycles,3
 bulldog_a_160,period_ns,6.25
-bulldog_a_160,power_mw,108.634
-bulldog_a_160,setup_slack_ns,0.299374
-bulldog_a_160,synth_cells,63819
-bulldog_a_160,timed_endpoints,68726
-bulldog_a_160,wire_length_um,3.89477e+06
+bulldog_a_160,power_mw,109.228
+bulldog_a_160,setup_slack_ns,0.128737
+bulldog_a_160,synth_cells,64358
+bulldog_a_160,timed_endpoints,69113
+bulldog_a_160,wire_length_um,3.98365e+06
 bulldog_a_eco,bench_frame_cycles,512
 bulldog_a_eco,bench_frame_latency,31
 bulldog_a_eco,bench_readout_cycles,1035
@@ -83,36 +83,36 @@ bulldog_a_spare,wire_length_um,4.07849e+06
 bulldog_b,bench_frame_cycles,512
 bulldog_b,bench_frame_latency,31
 bulldog_b,bench_readout_cycles,1035
-bulldog_b,cell_area_um2,1.172e+06
-bulldog_b,core_area_um2,2.85162e+06
-bulldog_b,die_area_um2,2.93164e+06
-bulldog_b,excepted_endpoints,18210
+bulldog_b,cell_area_um2,1.18539e+06
+bulldog_b,core_area_um2,2.84221e+06
+bulldog_b,die_area_um2,2.92215e+06
+bulldog_b,excepted_endpoints,18322
 bulldog_b,exceptions,7
-bulldog_b,hold_slack_ns,0.096027
+bulldog_b,hold_slack_ns,0.0988
 bulldog_b,max_delays_ns,7
 bulldog_b,period_ns,7.142
-bulldog_b,power_mw,91.7792
-bulldog_b,setup_slack_ns,0.208441
-bulldog_b,synth_cells,63804
-bulldog_b,timed_endpoints,65842
-bulldog_b,wire_length_um,3.96564e+06
+bulldog_b,power_mw,92.446
+bulldog_b,setup_slack_ns,0.591344
+bulldog_b,synth_cells,63906
+bulldog_b,timed_endpoints,66234
+bulldog_b,wire_length_um,3.89907e+06
 bulldog_b_160,bench_frame_cycles,512
 bulldog_b_160,bench_frame_latency,31
 bulldog_b_160,bench_readout_cycles,1034
-bulldog_b_160,cell_area_um2,1.2047e+06
-bulldog_b_160,core_area_um2,2.85162e+06
-bulldog_b_160,die_area_um2,2.93164e+06
-bulldog_b_160,excepted_endpoints,19610
+bulldog_b_160,cell_area_um2,1.22804e+06
+bulldog_b_160,core_area_um2,2.84221e+06
+bulldog_b_160,die_area_um2,2.92215e+06
+bulldog_b_160,excepted_endpoints,19720
 bulldog_b_160,exceptions,11
-bulldog_b_160,hold_slack_ns,0.110612
+bulldog_b_160,hold_slack_ns,0.099756
 bulldog_b_160,max_delays_ns,6
 bulldog_b_160,multicycles,3
 bulldog_b_160,period_ns,6.25
-bulldog_b_160,power_mw,106.932
-bulldog_b_160,setup_slack_ns,0.289331
-bulldog_b_160,synth_cells,63819
-bulldog_b_160,timed_endpoints,68726
-bulldog_b_160,wire_length_um,3.79122e+06
+bulldog_b_160,power_mw,108.275
+bulldog_b_160,setup_slack_ns,0.274358
+bulldog_b_160,synth_cells,64358
+bulldog_b_160,timed_endpoints,69111
+bulldog_b_160,wire_length_um,3.94614e+06
 bulldog_b_eco,bench_frame_cycles,512
 bulldog_b_eco,bench_frame_latency,31
 bulldog_b_eco,bench_readout_cycles,1035
