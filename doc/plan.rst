@@ -369,7 +369,8 @@ cells in free sites with every released cell locked, and routes only the touched
 clock tree, pins and placement stay as released, which each ECO configuration's ``[frozen]`` table
 holds, and two proofs cover the result: sign-off's ``equiv`` against the patched synthesis, and
 ``make eco-proof`` against the released netlist for every other register. Release 1.2's mask rule is
-the first such change (r16).
+the first such change (r16). These stages, and those of the next section, build and run at commit
+5157429; releases 1.5 and 2.1 are laid out afresh instead (section Releases 1.5 and 2.1).
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -62,7 +62,11 @@ First layouts (run 67)
 ----------------------
 
 Both grades were laid out with one flow, release 2.0's, from the mended sources: release 1.5 at
-7.142 ns and release 2.1 at 6.25 ns, in the work tree with the files of commit c761925. All four
+7.142 ns and release 2.1 at 6.25 ns, in the work tree with the files of commit c761925. Before it, a
+trial of the same make rules on release 1.4's unmended sources at 140 MHz routed both revisions
+(flow WNS +0.324 and +0.605 ns, B still with 23 rows), and a sign-off of its revision A, stopped once
+it had passed every check up to ``electrical``, showed that the configuration reads the copy; that
+trial has no row. All four
 routed with 0 router and 0 antenna violations, but the clock check failed in all four.
 
 .. list-table:: Run 67, flow's final stage and routed clock

@@ -52,11 +52,11 @@ The table gives the newest release of each grade in both revisions. Bold marks a
 command passes every check but the mutant score, which catches 25 of 30 against a bar of 26 and stands
 in `signoff/pending` with a reason that starts with `tool:`, because the score follows the machine's
 speed and not the design (`runs/r13_mutant_repeats.rst`): all four gave SIGNOFF OPEN in run 71. The
-project's checks pass on all four but three, which stand in `signoff/pending` with their figures:
-the spare pins that a Via1 on the pin cannot reach (`spare_access_140`, `spare_access_160`), the
-latest clock arrival of 1.5 B, 2.1 A and 2.1 B over the plan's 2.5 ns, with 2.1 A's spread of 0.344 ns
-and one SRAM lead of 0.132 ns (`clock_budgets_140`, `clock_budgets_160`), so `make signoff` ended
-with status 2. Sign-off times the reset's bound with the real tree and passes it. The kit's extra
+project's checks pass except two, which stand in `signoff/pending` with their figures: spare pins
+that a Via1 on the pin cannot reach, on all four layouts (`spare_access_140`, `spare_access_160`),
+and the plan's clock budgets on three, the latest arrival of 1.5 B, 2.1 A and 2.1 B over 2.5 ns with
+2.1 A's spread of 0.344 ns and one SRAM lead of 0.132 ns (`clock_budgets_140`, `clock_budgets_160`).
+So `make signoff` ended with status 2. Sign-off times the reset's bound with the real tree and passes it. The kit's extra
 DRC rules, the release bars (`make release`) and density were not run on these layouts, and the
 SRAMs are black boxes in DRC and LVS.
 
