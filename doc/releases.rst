@@ -101,6 +101,13 @@ patches, in ``build/release_140/src`` and ``build/release_160/src``. ``make REV=
      - 0, clean, clean
      - 0, clean, clean
      - sign-off
+   * - the kit's extra DRC rules
+     - clean
+     - **not finished**
+     - clean
+     - clean
+     - clean
+     - sign-off ``drc`` with the extra rules, run 72
    * - cells at synthesis, registers
      - at most 66,000
      - 63,906, 9,158
@@ -165,9 +172,9 @@ patches, in ``build/release_140/src`` and ``build/release_160/src``. ``make REV=
      - 111 of 111, 21 north pins 3.78 um lower
      - ``make grade-project-checks``, ``grade-handoff``
 
-What is not covered: the kit's extra DRC rules, the release bars and density were not run on these
-layouts, and the SRAMs are black boxes in DRC and LVS. The hand-off views of both releases were
-built and checked (run 70, within 3.9 ps of the timer at three corners), and their pin tables are
+What is not covered: the release bars and density were not run on these layouts, the kit's extra
+DRC rules had not finished on 1.5 A, and the SRAMs are black boxes in DRC and LVS. The hand-off views
+of both releases were built and checked (run 70, within 3.9 ps of the timer at three corners), and their pin tables are
 equal.
 
 Release 2.0 (160 MHz)

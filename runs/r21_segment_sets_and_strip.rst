@@ -302,3 +302,16 @@ the same tables. A CI trial (``.ci/run`` on a clean clone at commit 372165c, emp
 
 What was not run: the kit's extra DRC rules, the release bars and density on these layouts; the
 SRAMs are black boxes in DRC and LVS; the spare pin blocks of run 65 are not in these layouts.
+
+The kit's extra DRC rules (run 72)
+----------------------------------
+
+Copies of the four configurations with ``extra_rules = true`` ran ``signoff run --only drc -j 2`` on
+run 70's GDS, equal to run 71's, in the work tree at commit 3e3fba3, all four at once::
+
+    bulldog_a_160  PASS drc 3 of 3 items passed, 10026 s
+    bulldog_b_160  PASS drc 3 of 3 items passed, 7721 s
+    bulldog_b      PASS drc 3 of 3 items passed, 7876 s
+    bulldog_a      not finished after 2 h 50 min when this record was written; no verdict
+
+The SRAMs are black boxes in these runs too, and density was not checked.

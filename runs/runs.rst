@@ -850,4 +850,5 @@ flow's own figures after its final stage, and run 70's overflow the tracks over 
 at global route, all with free tracks. Runs 68 and 69 were built in the work tree with the clock-tree
 changes then under trial; run 69 rebuilt release 2.1 equal to run 68 and has rows for release 1.5
 alone. Run 71 is one ``make signoff`` with ``--record`` on a clean clone at commit 372165c, which
-rebuilt run 70's four layouts byte for byte, judged them and ran both grades' project checks.
+rebuilt run 70's four layouts byte for byte, judged them and ran both grades' project checks. Run 72 (the kit's
+extra DRC rules on the four layouts, r21) has no row of its own.

@@ -33,7 +33,7 @@ The table gives the newest release of each grade in both revisions. Bold marks a
 | port budgets (west 2.9, east 3.2, south 3.6 ns) | met | met | met | met | met | sign-off `sdc`, `slack`, run 71 |
 | static IR drop, worst rail | 3% | 0.16% (1.91 mV) | 0.17% (2.08 mV) | 0.13% (1.52 mV) | 0.11% (1.29 mV) | sign-off `ir`, run 71 |
 | DRC (the kit's main rules), LVS, antennas | clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | 0, clean, clean | sign-off `drc`, `lvs`, `antenna`, run 71 |
-| the kit's extra DRC rules | clean | not run | not run | not run | not run | not run on these layouts (release 2.0's were clean, runs 62 and 63) |
+| the kit's extra DRC rules | clean | **not finished** | clean | clean | clean | sign-off `drc` with the extra rules, run 72 |
 | north strip of revision B | at least 7% of A's height |  | 24 rows, 7.23% |  | 24 rows, 7.23% | the project's floorplan check, run 71 |
 | die area (locked goal) | A 3,150,000, B 2,932,000 um² | 3,149,849 um² | 2,922,149 um² | 3,149,849 um² | 2,922,149 um² | sign-off `goals`, run 71 |
 | utilization with the spare cells | 49% (A) and about 55% (B), bands 49.0-51.0 / 54.5-56.5% (1.5) and 49.0-52.5 / 54.5-58.5% (2.1) | 49.79% | 55.45% | 51.05% | 56.75% | the project's utilization check, run 71 |
@@ -57,8 +57,8 @@ that a Via1 on the pin cannot reach, on all four layouts (`spare_access_140`, `s
 and the plan's clock budgets on three, the latest arrival of 1.5 B, 2.1 A and 2.1 B over 2.5 ns with
 2.1 A's spread of 0.344 ns and one SRAM lead of 0.132 ns (`clock_budgets_140`, `clock_budgets_160`).
 So `make signoff` ended with status 2. Sign-off times the reset's bound with the real tree and passes it. The kit's extra
-DRC rules, the release bars (`make release`) and density were not run on these layouts, and the
-SRAMs are black boxes in DRC and LVS.
+DRC rules passed on 1.5 B, 2.1 A and 2.1 B; on 1.5 A the run had not finished when these figures were written (run 72). The release bars (`make release`) and density were
+not run on these layouts, and the SRAMs are black boxes in DRC and LVS.
 
 Both faults that releases 1.5 and 2.1 mend are closed: the bench case `two_frame_segment` passes on
 both and fails on releases 1.4 and 2.0 at exactly the 30 trace points of the moved bins, and revision
